@@ -1,0 +1,146 @@
+Design review
+=============
+
+The architecture was examined against the requirements before design work, by working concrete cases through
+it. Each fault below was shown with a failing case, and the architecture was fixed. R16 to R20 came from a second
+pass over the fixed architecture. The last column names the testbench run (``+test=NAME``) or the flow run that
+covers the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A path on tap 5 at M = 816, with the kept taps scaled by 1/M, rebuilds taps of 1, 0.24 and 0.24 and leaves
+       -10.4 dB. At M = 36 the residual is 6 dB stronger than the input, and RSRP as the kept taps' power sum
+       reads up to 4.8 dB high.
+     - serious
+     - Kept taps weighted by the inverse of their overlap matrix, from a table by M and kept pattern. Adjacent
+       taps kept only from M = 408 and above a quarter of the peak power. RSRP is the regenerated power.
+     - cancel, and the model self-test (-41.7 dB on the grid at M = 36, 408 and 816)
+   * - R2
+     - With A active and B committed, resource 0 of B (M = 408, N_ZC = 401) ran with constants precomputed for A
+       (N_ZC = 811).
+     - serious
+     - Constants of all five resources computed from the frozen pending set while the commit is outstanding and
+       copied with it.
+     - commit_traffic
+   * - R3
+     - R0 at -95 dBm configured ahead of R1 at -75 dBm reads -6.4 to +3.6 dB off, because R1 leaks into its peak.
+     - serious
+     - Resources run strongest first by the previous symbol's RSRP, in index order after a commit.
+     - order
+   * - R4
+     - A write to COMMIT in the first cycle after ``hresetn`` is sampled while the address register is still in
+       reset and completes OKAY with no effect.
+     - serious
+     - The AHB front end takes ``hresetn`` directly. A transfer reaching logic still in reset waits.
+     - first_access
+   * - R5
+     - Start 700 with M = 408 reads tones 816 to 1023, never written, and the subtract pass wraps onto tones 0 to 83.
+     - serious
+     - Commit rule start + M <= 816. A resource past the received tone count is skipped with a range flag.
+     - errors
+   * - R6
+     - ``rst_n`` falls 200 ps after an edge, and ``tone_ready`` from a synchronously reset flop still takes a tone
+       at the next edge. ``rpt_valid`` has the same gap.
+     - serious
+     - Both gated after their flops by the raw ``rst_n``. ``ahb_hreadyout`` forced 1 and ``ahb_hresp`` OKAY during
+       ``hresetn``.
+     - reset_compute, reset_fabric
+   * - R7
+     - The ingress clock gate is closed while the stream idles, so ``rst_n`` reaches no ingress flop and a set
+       stays marked full.
+     - serious
+     - Every clock gate opens while its domain is in reset.
+     - reset_compute, reset_fabric, reset_both
+   * - R8
+     - ``hresetn`` 900 ps before the copy edge resets the pending registers 300 ps before it, and the copy takes
+       reset values or a mix.
+     - serious
+     - The reset copy into ``clk`` cancels the commit, and the pending registers clear only after that copy has
+       returned. Ranges checked again at the copy.
+     - reset_fabric
+   * - R9
+     - (7,000 + 3,170) / 0.53 = 19,050 um2 ignores the scan swap, which adds 11 to 13% of cell area, so the first
+       placement would stand at 57 to 58%.
+     - serious
+     - 53% taken on the scan netlist at the first placement.
+     - first placement utilization
+   * - R10
+     - The quadrant south-west of the inner corner held about 42,400 cells, 81% before scan and 91% after.
+     - serious
+     - Regeneration under set 1, peak, profile and report logic in the west arm, every region at most about 65%.
+     - region density table
+   * - R11
+     - With offset 95 and a path at 100, one reading of the architecture finds tap 5 and the other a sidelobe
+       47 dB down.
+     - minor
+     - Tap j lies at (offset + j) mod 1024, for the lanes and the regeneration alike.
+     - cancel (offset 1010), random
+   * - R12
+     - A 64-bit tap read as two words takes its halves from two symbols.
+     - minor
+     - The low-word read latches the whole entry. Each entry carries its symbol count.
+     - profile
+   * - R13
+     - With set 0 against the notch wall, the tone pins nearest the corner face the back of a macro with no rows
+       beside them.
+     - minor
+     - Set 0 stands 12 um off the wall, and the strip holds the ingress.
+     - floorplan check
+   * - R14
+     - Regeneration (three twiddles, four complex multiplies) was given 5,500 cells and despread 1,500.
+     - minor
+     - Estimates raised to 10,000 and 1,800 (54,000 at L = 8). Every budget is written for any L.
+     - synthesis cell count for each L
+   * - R15
+     - The natural subtract pipeline has a write-back lag of exactly 4, where the write bank equals the read bank.
+     - minor
+     - Lag fixed at 5.
+     - RTL assertions, every run
+   * - R16
+     - ``hresetn`` alone a few ps before the ``clk`` edge that copies pending to active tears the copy.
+     - serious
+     - Synchronized reset copy. The pending registers are held until the reset has taken effect on the ``clk``
+       side. The round trip and the clearing edge take 13.1 ns (about 5 ``hclk`` cycles), inside the 8-cycle
+       minimum.
+     - reset_fabric, reset_both
+   * - R17
+     - Before the first commit the architecture gave no rule for tones, and a symbol across the first copy would be
+       measured from its middle.
+     - minor
+     - Without an active configuration ``tone_ready`` stays 1 and whole symbols are discarded. Measurement starts at
+       the first ``tone_first`` after the copy.
+     - first_access, commit_traffic
+   * - R18
+     - A second COMMIT write while one is outstanding toggles the request and loses the handshake.
+     - serious
+     - ERROR, and the request is not toggled.
+     - errors
+   * - R19
+     - The order is undefined for a skipped resource and for equal RSRPs.
+     - minor
+     - Each resource's last measured RSRP under the active configuration, unchanged when skipped, 0 after a copy,
+       ties by the lower index.
+     - order, random
+   * - R20
+     - Software cannot tell whether the 24 tap entries of a resource come from one symbol.
+     - minor
+     - Every entry carries the low 8 bits of the symbol count beside its two 28-bit sums. A profile is accepted
+       only when all 24 counts agree.
+     - profile
+
+RTL assertions, active in every run:
+
+* the lane accumulator takes a tone and returns its clamped sum in one cycle
+* the write-back of a residual tone follows its read by exactly 5 cycles, inside the 8-cycle bound
+* no residual bank is accessed twice in one cycle (R15)
+
+The model's self-test reproduces the R1 figures: tap overlaps of 0.238, 0.759 and 0.998, and with 1/M scaling a
+residual of -10.4 dB at M = 816 and +6.0 dB at M = 36 and a power sum 4.76 dB high at M = 36.
