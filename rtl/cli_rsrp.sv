@@ -1,6 +1,6 @@
 // CLI SRS-RSRP engine with successive cancellation of the measured neighbor resources.
 module cli_rsrp #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
