@@ -1,0 +1,9 @@
+#!/bin/sh
+# Fails on the messages by which synthesis and the router report a constraint that matches nothing. Before
+# mapping, synthesis has no cells at the reset gates that the constraints end a bound at (SDC-002, 'no cells
+# yet'); the router reads those gates.
+log=$1
+if grep -E 'SDC-002|STA-036[0-9]|STA-047[0-9]|not found\.|does nothing' "$log" | grep -v -e 'STA-3441' -e 'has no cells yet'; then
+    echo "$log: a constraint matches nothing" >&2
+    exit 1
+fi

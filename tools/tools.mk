@@ -1,0 +1,29 @@
+# Command lines of the four tools. Every target in the Makefile reaches them through these variables.
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+THREADS ?= 8
+PIN ?= taskset -c 0-$(shell expr $(THREADS) - 1)
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach name,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\
+    $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(name))) \
+    $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+
+# $(call synthesize,FOLDER): the netlist, its stages and reports in FOLDER.
+synthesize = $(PIN) $(GATESYN) --run-record $(1)/run.json tools/synth.tcl $(1) $(LANES) $(RTL_FILES) \
+    > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }; tools/check_log.sh $(1)/synth.log
+
+# $(call layout,FOLDER,STAGE,SCRIPT,INPUT): one layout stage, from a netlist or from the stage before.
+layout = env STAGE_DIR=$(1) $(if $(filter %.odb,$(4)),STAGE_IN=$(4),NETLIST=$(4)) $(PIN) $(LAYPNR) \
+    -threads $(THREADS) -exit flow/$(3).tcl > $(1)/$(2).log 2>&1 || { tail -30 $(1)/$(2).log; exit 1; }; \
+    tools/check_log.sh $(1)/$(2).log
+
+# $(call report_layout,FOLDER,INPUT,SCRIPT): a report on a saved stage, with functional constraints.
+report_layout = env STAGE_DIR=$(1) STAGE_IN=$(2) FUNCTIONAL_TIMING=1 $(PIN) $(LAYPNR) -threads $(THREADS) \
+    -exit flow/$(3).tcl > $(1)/$(3).log 2>&1 || { tail -30 $(1)/$(3).log; exit 1; }
+
+# $(call equivalence,FOLDER,NETLIST,STAGES): the netlist against the RTL, scan held off and its outputs left out.
+equivalence = tools/equivalence.sh $(1) $(2) $(3) "$(SLOW_LIBS)" "$(LANES)" "$(RTL_FILES)"
