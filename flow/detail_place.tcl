@@ -1,0 +1,19 @@
+source flow/setup.tcl
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own. The scan outputs are joined to their chains only now, so the
+# ports are buffered after stitching.
+buffer_ports
+
+# REPAIR
+# Slew, capacitance and fan-out again, now with the scan wiring, whose ends can run a long way to the ports.
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 9_placed
+write_verilog $::env(STAGE_DIR)/9_placed.v

@@ -1,0 +1,401 @@
+# Holds the first placement to the floorplan and scan targets. Prints tables, then one PASS or FAIL line a
+# check, and exits 1 on any FAIL.
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
+             fakeram7_256x32.lef fakeram7_128x64.lef} {
+    read_lef $platform/lef/$lef
+}
+read_def $::env(DEF)
+if {[info exists ::env(DAMAGE)]} {
+    source $::env(DAMAGE)
+}
+source flow/outline.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {name ok detail} {
+    puts [format "%s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc box {object} {
+    set bbox [$object getBBox]
+    lmap value [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] {microns $value}
+}
+
+proc near {a b {tolerance 0.002}} {
+    expr {abs($a - $b) <= $tolerance}
+}
+
+# CELLS
+set macros {}
+set cells {}
+set cell_area 0.0
+set slvt_count 0
+set logic_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    lappend cells $inst
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] eq "CORE"} {
+        incr logic_count
+        if {[string match *_SL [$master getName]]} {
+            incr slvt_count
+        }
+    }
+}
+set macro_area 0.0
+foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# UTILIZATION OVER THE L
+# Taken on the scan netlist as it enters placement (cells, taps and SRAMs), before any repair, and shown
+# beside the placed figure.
+set core_area [expr {($core_right - $core_left) * ($core_notch_y - $core_bottom)
+                     + ($core_notch_x - $core_left) * ($core_top - $core_notch_y)}]
+set scan_area 0.0
+set scan_def [open $::env(SCAN_DEF)]
+set inside 0
+while {[gets $scan_def line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set inside 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+        break
+    } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+        set master [[ord::get_db] findMaster $master_name]
+        set scan_area [expr {$scan_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+close $scan_def
+set utilization [expr {$scan_area / $core_area}]
+puts [format "placed: cells %d (%.0f um2), SRAMs %d (%.0f um2), %.1f%% of the L; core %.0f um2 over the L" \
+          [llength $cells] $cell_area [llength $macros] $macro_area \
+          [expr {100 * ($cell_area + $macro_area) / $core_area}] $core_area]
+result utilization [expr {$utilization >= 0.50 && $utilization <= 0.56}] \
+    [format "scan netlist with taps and SRAMs %.0f um2, %.1f%% of the L (target 53%%, 50 to 56%% accepted)" \
+         $scan_area [expr {100 * $utilization}]]
+
+set slvt_share [expr {double($slvt_count) / max($logic_count, 1)}]
+result slvt_share [expr {$slvt_share <= 0.25}] [format "%d of %d logic cells, %.1f%% (at most 25%%)" \
+                                                    $slvt_count $logic_count [expr {100 * $slvt_share}]]
+
+# REGION DENSITY
+# Cell area over the free row area of each region of the floorplan, by cell centres.
+set regions [list \
+    "west arm"        [list 0 $notch_y $notch_x $die_height] \
+    "ingress strip"   [list [expr {$notch_x - 14}] $notch_y $notch_x [expr {$notch_y + 46}]] \
+    "hub"             [list [expr {$notch_x - 30}] [expr {$notch_y - 30}] $notch_x $notch_y] \
+    "lane quadrant"   [list 0 16 [expr {$notch_x - 30}] $notch_y] \
+    "lanes under hub" [list [expr {$notch_x - 30}] 16 $notch_x [expr {$notch_y - 30}]] \
+    "AHB strip"       [list 0 0 $notch_x 16] \
+    "south arm east"  [list $notch_x 0 $die_width $notch_y]]
+set densest 0.0
+puts [format "%-16s %10s %10s %8s" region "cells um2" "free um2" density]
+foreach {name region} $regions {
+    lassign $region x0 y0 x1 y1
+    set free 0.0
+    foreach row [$block getRows] {
+        lassign [box $row] rx0 ry0 rx1 ry1
+        set width [expr {min($rx1, $x1) - max($rx0, $x0)}]
+        set height [expr {min($ry1, $y1) - max($ry0, $y0)}]
+        if {$width > 0 && $height > 0} {
+            set free [expr {$free + $width * $height}]
+        }
+    }
+    set used 0.0
+    foreach inst $cells {
+        lassign [box $inst] cx0 cy0 cx1 cy1
+        set x [expr {($cx0 + $cx1) / 2}]
+        set y [expr {($cy0 + $cy1) / 2}]
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set used [expr {$used + ($cx1 - $cx0) * ($cy1 - $cy0)}]
+        }
+    }
+    set density [expr {$free > 0 ? $used / $free : 0}]
+    set densest [expr {max($densest, $density)}]
+    puts [format "%-16s %10.0f %10.0f %7.1f%%" $name $used $free [expr {100 * $density}]]
+}
+result region_density [expr {$densest <= 0.65}] [format "densest region %.1f%% (at most 65%%)" [expr {100 * $densest}]]
+
+# MACROS
+set set0 {}
+set set1 {}
+set profile {}
+foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram7_256x32" && [string match *set0* $name]} {
+        lappend set0 $inst
+    } elseif {$master eq "fakeram7_256x32" && [string match *set1* $name]} {
+        lappend set1 $inst
+    } elseif {$master eq "fakeram7_128x64" && [string match *profile* $name]} {
+        lappend profile $inst
+    }
+}
+result macro_count [expr {[llength $set0] == 4 && [llength $set1] == 4 && [llength $profile] == 1 && [llength $macros] == 9}] \
+    "set 0: [llength $set0], set 1: [llength $set1], profile: [llength $profile], all: [llength $macros]"
+
+proc by_x {a b} {
+    expr {[lindex [box $a] 0] < [lindex [box $b] 0] ? -1 : 1}
+}
+
+proc row_ok {row} {
+    set row [lsort -command by_x $row]
+    set orients [lmap inst $row {$inst getOrient}]
+    set bottoms [lsort -unique [lmap inst $row {lindex [box $inst] 1}]]
+    return [list [expr {$orients eq {MY R0 MY R0} && [llength $bottoms] == 1}] $orients [lindex [box [lindex $row 0]] 0] \
+                [lindex [box [lindex $row end]] 2] [lindex $bottoms 0]]
+}
+
+lassign [row_ok $set0] ok orients west east bottom
+set gap [expr {$core_notch_x - $east}]
+result set0_row [expr {$ok && $gap >= 11 && $gap <= 13 && $bottom >= $core_notch_y && $bottom <= $core_notch_y + 4}] \
+    [format "orientations %s, east end %.2f um west of the notch wall, bottom %.2f um above it" $orients $gap \
+         [expr {$bottom - $core_notch_y}]]
+lassign [row_ok $set1] ok orients west east bottom
+set top [expr {$bottom + 42.0}]
+result set1_row [expr {$ok && $core_right - $east < 0.1 && $core_notch_y - $top >= 0 && $core_notch_y - $top < 2.2}] \
+    [format "orientations %s, east end %.3f um from the core edge, top %.2f um below the notch wall" $orients \
+         [expr {$core_right - $east}] [expr {$core_notch_y - $top}]]
+lassign [box $profile] px0 py0 px1 py1
+result profile_sram [expr {[$profile getOrient] eq "MY" && $px1 < $notch_x && $py0 >= $notch_y}] \
+    [format "orientation %s at (%.2f %.2f), in the west arm" [$profile getOrient] $px0 $py0]
+
+set bad {}
+foreach inst $macros {
+    lassign [box $inst] x0 y0 x1 y1
+    set status [$inst getPlacementStatus]
+    set on_grid [expr {[near [expr {fmod($x0 - $core_left + 1e-6, $site_width)}] 0 1e-3]
+                       && [near [expr {fmod($y0 + 1e-6, 2.16)}] 0 1e-3]}]
+    set inside [expr {$x0 >= $core_left && $y0 >= $core_bottom && $x1 <= $core_right && $y1 <= $core_top
+                      && !($x1 > $core_notch_x && $y1 > $core_notch_y)}]
+    if {!$on_grid || !$inside || $status ni {FIRM LOCKED COVER}} {
+        lappend bad "[$inst getName] ($status, grid $on_grid, inside $inside)"
+    }
+    foreach other $macros {
+        if {$other ne $inst} {
+            lassign [box $other] ox0 oy0 ox1 oy1
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                lappend bad "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+}
+result macro_legal [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad "; "] : "inside the core, fixed, on the site, row and M4 track grid, no overlap"}]
+
+# KEEP-OUTS
+# No cell within an SRAM's 2 um halo, nor outside the L.
+set intruders {}
+foreach inst $cells {
+    lassign [box $inst] x0 y0 x1 y1
+    if {$x0 < $core_left - 1e-3 || $y0 < $core_bottom - 1e-3 || $x1 > $core_right + 1e-3 || $y1 > $core_top + 1e-3
+        || ($x1 > $core_notch_x + 1e-3 && $y1 > $core_notch_y + 1e-3)} {
+        lappend intruders "[$inst getName] outside the core"
+        continue
+    }
+    foreach macro $macros {
+        lassign [box $macro] mx0 my0 mx1 my1
+        if {$x0 < $mx1 + 2 - 1e-3 && $mx0 - 2 + 1e-3 < $x1 && $y0 < $my1 + 2 - 1e-3 && $my0 - 2 + 1e-3 < $y1} {
+            lappend intruders "[$inst getName] in the halo of [$macro getName]"
+        }
+    }
+}
+result keep_outs [expr {![llength $intruders]}] [expr {[llength $intruders] ? "[llength $intruders] cells, first [lindex $intruders 0]" : "no cell in a halo or outside the L"}]
+
+# PINS
+proc pin_side {port} {
+    set bterm [$::block findBTerm $port]
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        return [list none none]
+    }
+    set shape [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$shape getTechLayer] getName]
+    lassign [lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {microns $value}] x0 y0 x1 y1
+    if {[near $y0 0]} {
+        return [list south $layer [expr {($x0 + $x1) / 2}]]
+    } elseif {[near $x0 0] && $y0 >= $::notch_y} {
+        return [list west_arm $layer]
+    } elseif {[near $x1 $::notch_x] && $y0 >= $::notch_y} {
+        return [list notch_wall $layer]
+    }
+    return [list elsewhere $layer]
+}
+
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    lassign [pin_side $port] side layer x
+    if {[string match tone_* $port]} {
+        set wanted {notch_wall M4}
+    } elseif {[string match rpt_* $port]} {
+        set wanted {west_arm M4}
+    } else {
+        set wanted {south M5}
+    }
+    if {[list $side $layer] ne $wanted} {
+        lappend misplaced "$port on $side $layer"
+    }
+    if {$port eq "clk" && ($x < 0.15 * $die_width || $x > 0.75 * $notch_x)} {
+        lappend misplaced "clk at x $x, not under the lane array"
+    }
+}
+result pin_sides [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, first [lindex $misplaced 0]" : "tone on the notch wall (M4), reports on the west arm (M4), the rest on the south edge (M5)"}]
+
+# SCAN CHAINS
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc source_port {net} {
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# The chain may pass buffers and inverters that port buffering and repair put in.
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc chain_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found [list inst $inst]
+                } elseif {[is_repeater $inst]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+            foreach port [$net getBTerms] {
+                lappend found [list port [$port getName]]
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+set scan_flops [lmap inst $cells {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set seen [dict create]
+set chain_errors {}
+set lengths {}
+for {set index 0} {$index < 16} {incr index} {
+    set clock [expr {$index < 15 ? "clk" : "hclk"}]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set length 0
+    set reached ""
+    while {$net ne "NULL"} {
+        set loads [chain_loads $net]
+        set flops [lsearch -all -inline -index 0 $loads inst]
+        set ports [lsearch -all -inline -index 0 $loads port]
+        if {[llength $flops] != 1} {
+            set reached [join [lmap port $ports {lindex $port 1}] ", "]
+            break
+        }
+        set flop [lindex $flops 0 1]
+        if {[dict exists $seen $flop]} {
+            lappend chain_errors "chain $index loops at [$flop getName]"
+            break
+        }
+        dict set seen $flop $index
+        incr length
+        if {[source_port [[$flop findITerm CLK] getNet]] ne $clock} {
+            lappend chain_errors "chain $index: [$flop getName] is not on $clock"
+        }
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {$reached ne "scan_out\[$index\]"} {
+        lappend chain_errors "chain $index ends at '$reached', not at scan_out\[$index\]"
+    }
+    if {$length > 1000} {
+        lappend chain_errors "chain $index holds $length flops"
+    }
+    lappend lengths $length
+}
+set unchained [expr {[llength $scan_flops] - [dict size $seen]}]
+if {$unchained} {
+    lappend chain_errors "$unchained scan flops on no chain"
+}
+set clk_lengths [lrange $lengths 0 14]
+set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
+if {$spread > 1} {
+    lappend chain_errors "clk chains differ by $spread flops"
+}
+puts "chain lengths: $lengths"
+result scan_chains [expr {![llength $chain_errors]}] [expr {[llength $chain_errors] ? [join [lrange $chain_errors 0 3] "; "] : "16 chains, 0 to 14 on clk and 15 on hclk, [llength $scan_flops] flops, at most [tcl::mathfunc::max {*}$lengths] a chain"}]
+
+# ROUTING LAYERS
+# Signals and clocks route on M1 to M7, as the flow's settings say; only the supply uses M8 and M9.
+set setting [exec grep -h set_routing_layers {*}[glob flow/*.tcl]]
+set layers_ok [regexp -- {-signal M[12]-M7} $setting]
+set high {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[regexp {M[89]|Pad} [[$shape getTechLayer] getName]]} {
+                lappend high [$net getName]
+                break
+            }
+        }
+    }
+}
+result routing_layers [expr {$layers_ok && ![llength $high]}] "flow setting '[string trim $setting]', [llength $high] signal nets above M7"
+
+puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
+exit [expr {$failures ? 1 : 0}]
