@@ -1,0 +1,60 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Timing is at the slow corner (SS, 0.63 V,
+100 C) with ideal clocks, 5% derates and 30 ps of setup uncertainty, in functional mode with scan held off.
+Hold is read at the same corner with 10 ps of uncertainty. Area is the utilization of the scan netlist with
+taps and SRAMs over the L, as ``scripts/check_floorplan.tcl`` measures it. Overflow is the global placer's
+density overflow, since no run has been routed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `synthesis_lanes <synthesis_lanes.rst>`_, 6, 8 and 12 lanes
+     - synthesis
+     - +2, +1, +5 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 55,444, 61,413 and 73,310 cells
+   * - `first_placement <first_placement.rst>`_, 156.6 by 162 um
+     - detailed placement
+     - -65.8
+     - -290.8
+     - +3.8
+     - 0.10
+     - not routed
+     - 61.9%
+   * - `first_placement <first_placement.rst>`_, ports buffered and repaired after stitching
+     - detailed placement
+     - -5.9
+     - -5.9
+     - +14.5
+     - 0.10
+     - not routed
+     - 61.9%
+   * - `first_placement <first_placement.rst>`_, 169.0 by 175.0 um
+     - detailed placement
+     - -12.4
+     - -12.4
+     - +9.9
+     - 0.10
+     - not routed
+     - 53.1%
+   * - `first_placement <first_placement.rst>`_, equivalence of the placed netlist
+     - equivalence
+     - 
+     - 
+     - 
+     - 
+     - 
+     - inconclusive: unmatched registers
