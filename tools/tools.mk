@@ -21,9 +21,13 @@ layout = env STAGE_DIR=$(1) $(if $(filter %.odb,$(4)),STAGE_IN=$(4),NETLIST=$(4)
     -threads $(THREADS) -exit flow/$(3).tcl > $(1)/$(2).log 2>&1 || { tail -30 $(1)/$(2).log; exit 1; }; \
     tools/check_log.sh $(1)/$(2).log
 
-# $(call report_layout,FOLDER,INPUT,SCRIPT): a report on a saved stage, with functional constraints.
-report_layout = env STAGE_DIR=$(1) STAGE_IN=$(2) FUNCTIONAL_TIMING=1 $(PIN) $(LAYPNR) -threads $(THREADS) \
-    -exit flow/$(3).tcl > $(1)/$(3).log 2>&1 || { tail -30 $(1)/$(3).log; exit 1; }
+# $(call report_layout,FOLDER,INPUT,SCRIPT,CORNER): a report on a saved stage, with functional constraints.
+report_layout = env STAGE_DIR=$(1) STAGE_IN=$(2) CORNER=$(4) FUNCTIONAL_TIMING=1 $(PIN) $(LAYPNR) \
+    -threads $(THREADS) -exit flow/$(3).tcl > $(1)/$(3)_$(4).log 2>&1 || { tail -30 $(1)/$(3)_$(4).log; exit 1; }
+
+# Simulator templates for the scan and reset checks: {top} is the bench, {files} a file list.
+SIM ?= $(POPPY) sim --threads 4 --top {top} -f {files}
+SIM_GATE ?= $(POPPY) sim -nospecify --threads 4 --top {top} -f {files}
 
 # $(call equivalence,FOLDER,NETLIST,STAGES): the netlist against the RTL, scan held off and its outputs left out.
 equivalence = tools/equivalence.sh $(1) $(2) $(3) "$(SLOW_LIBS)" "$(LANES)" "$(RTL_FILES)"
