@@ -2,15 +2,17 @@ BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
-LANES ?= 8
+LANES ?= 6
 RTL_FILES ?= $(shell python3 scripts/rtl_files.py)
 SIGNOFF ?= signoff
+CI_CHECKS ?= lock,design,bench
 
 SYNTH := $(BUILD)/synth
 PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad ci-flow FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
+    picture FORCE
 .DELETE_ON_ERROR:
 
 # INPUT STAMPS
@@ -56,11 +58,14 @@ $(eval $(call layout_stage,9_placed,detail_place,$(PLACE)/8_stitch.odb))
 
 floorplan: $(PLACE)/5_grid.odb
 
-$(PLACE)/timing.txt: $(PLACE)/9_placed.odb flow/report_timing.tcl
-	$(call report_layout,$(PLACE),$(PLACE)/9_placed.odb,report_timing)
+$(PLACE)/timing_ss.txt: $(PLACE)/9_placed.odb flow/report_timing.tcl
+	$(call report_layout,$(PLACE),$(PLACE)/9_placed.odb,report_timing,SS)
 
-place: $(PLACE)/timing.txt
-	@head -4 $<
+$(PLACE)/timing_ff.txt: $(PLACE)/9_placed.odb flow/report_timing.tcl
+	$(call report_layout,$(PLACE),$(PLACE)/9_placed.odb,report_timing,FF)
+
+place: $(PLACE)/timing_ss.txt $(PLACE)/timing_ff.txt
+	@for report in $^; do echo $$report; head -4 $$report; done
 
 # CHECKS
 # The floorplan and scan check, on the first legal placement after stitching and on a damaged copy of it,
@@ -78,6 +83,28 @@ check-floorplan-bad: $(PLACE)/9_placed.odb
 	@grep -E '^FAIL' $(CHECKS)/floorplan_bad.txt
 	@grep -q '^FAIL' $(CHECKS)/floorplan_bad.txt
 
+# SCAN SHIFT AND RESET
+# Shift through every chain of the placed netlist, and four-state reset on it. Each has a bad input that must
+# fail for the reason given: a chain cut at one scan input, and the fabric reset never asserted.
+check-scan: $(PLACE)/9_placed.odb
+	@mkdir -p $(CHECKS)
+	python3 scripts/scan_shift_sim.py --out-dir $(CHECKS)/scan_shift $(PLACE)/9_placed.v
+	! python3 scripts/scan_shift_sim.py --top scan_case --out-dir $(CHECKS)/scan_cut_si tests/cases/scan_cut_si.v \
+	    > $(CHECKS)/scan_cut_si.txt 2>&1
+	grep 'scan shift: FAIL (chain 6' $(CHECKS)/scan_cut_si.txt
+
+check-reset: $(PLACE)/9_placed.odb
+	@mkdir -p $(CHECKS)
+	python3 scripts/reset_xcheck.py --netlist $(PLACE)/9_placed.v --out-dir $(CHECKS)/reset
+	! python3 scripts/reset_xcheck.py --netlist $(PLACE)/9_placed.v --no-assert hresetn --out-dir $(CHECKS)/reset_bad \
+	    > $(CHECKS)/reset_bad.txt 2>&1
+	grep 'reset xcheck: FAIL (.*ahb_hrdata unknown' $(CHECKS)/reset_bad.txt
+
+# LAYOUT PICTURE
+picture: $(PLACE)/9_placed.odb
+	DEF=$(PLACE)/9_placed.def IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+	    scripts/layout_picture.tcl > $(PLACE)/picture.log 2>&1 || { tail -20 $(PLACE)/picture.log; exit 1; }
+
 # CONTINUOUS INTEGRATION
 # Through global placement, chain stitching and legalization, then the early sign-off run on the placed DEF,
 # the floorplan check, and equivalence of the placed netlist with the RTL.
@@ -89,3 +116,14 @@ ci-flow: $(PLACE)/9_placed.odb
 	$(SIGNOFF) run signoff/cli_rsrp.toml --early $(PLACE)/9_placed.def
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) $(BUILD)/equivalence/pass
+
+# The sign-off command's checks that need no layout, then the flow, then the scan and reset simulations.
+signoff-checks:
+	@mkdir -p $(CHECKS)
+	$(SIGNOFF) run signoff/cli_rsrp.toml --only $(CI_CHECKS) > $(CHECKS)/signoff.txt 2>&1; status=$$?; \
+	    cat $(CHECKS)/signoff.txt; test $$status -eq 0 && ! grep -q 'SIGNOFF FAIL' $(CHECKS)/signoff.txt
+
+ci:
+	$(MAKE) signoff-checks
+	$(MAKE) ci-flow
+	$(MAKE) check-scan check-reset

@@ -1,9 +1,9 @@
 source flow/setup.tcl
 
 # PLACED TIMING
-# Ideal clocks at the slow corner, with wires estimated from the placement.
+# Ideal clocks, with wires estimated from the placement.
 estimate_parasitics -placement
-set report $::env(STAGE_DIR)/timing.txt
+set report $::env(STAGE_DIR)/timing_[string tolower $corner].txt
 report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report

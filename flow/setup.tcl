@@ -1,5 +1,11 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+# The layout is built at the slow corner. Timing reports may also read the fast one (CORNER=FF).
+set corner SS
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
+
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -7,8 +13,9 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 foreach vt {LVT SLVT} {
-    foreach name [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                      OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
+    foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                      OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
+                      SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
     }
 }

@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record in this folder. Timing is at the slow corner (SS, 0.63 V,
 100 C) with ideal clocks, 5% derates and 30 ps of setup uncertainty, in functional mode with scan held off.
-Hold is read at the same corner with 10 ps of uncertainty. Area is the utilization of the scan netlist with
+Hold is read at the same corner with 10 ps of uncertainty, and the fast corner's hold (FF, 0.77 V, 25 C) is
+given in the records. Area is the utilization of the scan netlist with
 taps and SRAMs over the L, as ``scripts/check_floorplan.tcl`` measures it. Overflow is the global placer's
 density overflow, since no run has been routed yet.
 
@@ -58,3 +59,11 @@ density overflow, since no run has been routed yet.
      - 
      - 
      - inconclusive: unmatched registers
+   * - `placement_six_lanes <placement_six_lanes.rst>`_, 6 lanes, 163.1 by 169.0 um
+     - detailed placement
+     - -37.2
+     - -70.7
+     - +16.4
+     - 0.10
+     - not routed
+     - 53.0%

@@ -1,10 +1,10 @@
 include = "signoff/cli_rsrp.limits.toml"
 design = "design.json"
 
+# The placed DEF stands in until the layout is routed.
 [files]
 synth = "build/synth/cli_rsrp.v"
-def = "build/final/cli_rsrp.def"
-gds = "build/final/cli_rsrp.gds"
+def = "build/place/9_placed.def"
 
 # MODES
 [[mode]]
