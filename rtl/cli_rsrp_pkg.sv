@@ -7,7 +7,7 @@ package cli_rsrp_pkg;
   localparam int SEQ_LATENCY = 4;        // seq_gen in_valid to out_valid
   localparam int DESPREAD_LATENCY = 2;   // despread in_valid to out_valid
   localparam int LANE_LATENCY = 7;       // lane_array last tone in to dump_valid
-  localparam int REGEN_AHEAD = 6;        // regen_subtract gen_valid to x_valid of the same tone
+  localparam int REGEN_AHEAD = 7;        // regen_subtract gen_valid to x_valid of the same tone
   localparam int SUBTRACT_LATENCY = 1;   // regen_subtract x_valid to out_valid
 
   // SINE AND COSINE

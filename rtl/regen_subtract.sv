@@ -28,13 +28,14 @@ module regen_subtract
   logic regen_active;
   logic twiddle_valid;
   logic product_valid;
+  logic pair_valid;
   logic sum_valid;
   logic estimate_valid;
   logic regen_product_valid;
 
   // CLOCK GATE
-  assign regen_active = gen_valid | twiddle_valid | product_valid | sum_valid | estimate_valid
-                      | regen_product_valid | x_valid | out_valid | !rst_n;
+  assign regen_active = gen_valid | twiddle_valid | product_valid | pair_valid | sum_valid
+                      | estimate_valid | regen_product_valid | x_valid | out_valid | !rst_n;
 
   clock_gate u_clock_gate (
     .clk        (clk),
@@ -48,6 +49,7 @@ module regen_subtract
     if (!rst_n) begin
       twiddle_valid <= 1'b0;
       product_valid <= 1'b0;
+      pair_valid <= 1'b0;
       sum_valid <= 1'b0;
       estimate_valid <= 1'b0;
       regen_product_valid <= 1'b0;
@@ -55,7 +57,8 @@ module regen_subtract
     end else begin
       twiddle_valid <= gen_valid;
       product_valid <= twiddle_valid;
-      sum_valid <= product_valid;
+      pair_valid <= product_valid;
+      sum_valid <= pair_valid;
       estimate_valid <= sum_valid;
       regen_product_valid <= estimate_valid;
       out_valid <= x_valid;
@@ -100,13 +103,13 @@ module regen_subtract
     end
 
   // SEQUENCE DELAY
-  logic signed [9:0] sequence_cos [4];
-  logic signed [9:0] sequence_sin [4];
+  logic signed [9:0] sequence_cos [5];
+  logic signed [9:0] sequence_sin [5];
 
   always_ff @(posedge regen_clk) begin
     sequence_cos[0] <= r_cos;
     sequence_sin[0] <= r_sin;
-    for (int s = 1; s < 4; s++) begin
+    for (int s = 1; s < 5; s++) begin
       sequence_cos[s] <= sequence_cos[s-1];
       sequence_sin[s] <= sequence_sin[s-1];
     end
@@ -126,6 +129,18 @@ module regen_subtract
       product_i_sin[k] <= weight_i[k] * twiddle_sin[k];
     end
 
+  // TAP PAIRS
+  // Each tap's pair is added a stage ahead of the final sum, because six products and the rounding
+  // constant do not fit one clock.
+  logic signed [32:0] pair_i [TAPS];
+  logic signed [32:0] pair_q [TAPS];
+
+  always_ff @(posedge regen_clk)
+    for (int k = 0; k < TAPS; k++) begin
+      pair_i[k] <= 33'(product_i_cos[k]) + 33'(product_q_sin[k]);
+      pair_q[k] <= 33'(product_q_cos[k]) - 33'(product_i_sin[k]);
+    end
+
   // TAP SUM
   logic signed [33:0] sum_i_full;
   logic signed [33:0] sum_q_full;
@@ -136,8 +151,8 @@ module regen_subtract
     sum_i_full = 34'sd4096;
     sum_q_full = 34'sd4096;
     for (int k = 0; k < TAPS; k++) begin
-      sum_i_full = sum_i_full + 34'(product_i_cos[k]) + 34'(product_q_sin[k]);
-      sum_q_full = sum_q_full + 34'(product_q_cos[k]) - 34'(product_i_sin[k]);
+      sum_i_full = sum_i_full + 34'(pair_i[k]);
+      sum_q_full = sum_q_full + 34'(pair_q[k]);
     end
   end
 
@@ -172,10 +187,10 @@ module regen_subtract
   logic [1:0] regen_saturated;
 
   always_ff @(posedge regen_clk) begin
-    regen_i_cos <= estimate_i * sequence_cos[3];
-    regen_q_sin <= estimate_q * sequence_sin[3];
-    regen_i_sin <= estimate_i * sequence_sin[3];
-    regen_q_cos <= estimate_q * sequence_cos[3];
+    regen_i_cos <= estimate_i * sequence_cos[4];
+    regen_q_sin <= estimate_q * sequence_sin[4];
+    regen_i_sin <= estimate_i * sequence_sin[4];
+    regen_q_cos <= estimate_q * sequence_cos[4];
     regen_saturated[0] <= estimate_saturated;
   end
 
