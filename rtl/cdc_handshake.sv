@@ -1,6 +1,7 @@
 // Four-phase request and acknowledge crossing with request data held by the source.
 module cdc_handshake #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit SOURCE_HOLDS = 1'b0   // src_data steady from the start to src_done
 ) (
   // SOURCE DOMAIN
   input  logic             src_clk,
@@ -46,10 +47,15 @@ module cdc_handshake #(
     end
   end
 
-  // Held from the start until the next start, which waits for the acknowledge to fall
-  always_ff @(posedge src_clk) begin
-    if (src_start && src_idle) begin
-      held_data <= src_data;
+  // Copied at the start and held until the next start, which waits for the acknowledge to fall. A
+  // source that keeps its data steady itself needs no copy.
+  if (SOURCE_HOLDS) begin : g_source_data
+    assign held_data = src_data;
+  end else begin : g_held_data
+    always_ff @(posedge src_clk) begin
+      if (src_start && src_idle) begin
+        held_data <= src_data;
+      end
     end
   end
 

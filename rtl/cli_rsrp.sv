@@ -99,7 +99,6 @@ module cli_rsrp #(
   logic        wb_en;
   logic [9:0]  wb_tone;
   logic [31:0] wb_data;
-  logic        rd_valid;
   logic [31:0] rd_data;
 
   residual_buffer u_residual_buffer (
@@ -115,7 +114,6 @@ module cli_rsrp #(
     .wb_en      (wb_en),
     .wb_tone    (wb_tone),
     .wb_data    (wb_data),
-    .rd_valid   (rd_valid),
     .rd_data    (rd_data)
   );
 
@@ -128,8 +126,6 @@ module cli_rsrp #(
   logic [9:0]        seq_q;
   logic [19:0]       seq_recip;
   logic [3:0]        seq_ncs;
-  logic              seq_out_valid;
-  logic              seq_out_first;
   logic signed [9:0] seq_cos;
   logic signed [9:0] seq_sin;
   logic              spread_valid;
@@ -156,8 +152,6 @@ module cli_rsrp #(
     .q        (seq_q),
     .recip    (seq_recip),
     .ncs      (seq_ncs),
-    .out_valid(seq_out_valid),
-    .out_first(seq_out_first),
     .out_cos  (seq_cos),
     .out_sin  (seq_sin)
   );
@@ -332,15 +326,12 @@ module cli_rsrp #(
     .wb_en              (wb_en),
     .wb_tone            (wb_tone),
     .wb_data            (wb_data),
-    .rd_valid           (rd_valid),
     .seq_valid          (seq_valid),
     .seq_first          (seq_first),
     .seq_nzc            (seq_nzc),
     .seq_q              (seq_q),
     .seq_recip          (seq_recip),
     .seq_ncs            (seq_ncs),
-    .seq_out_valid      (seq_out_valid),
-    .seq_out_first      (seq_out_first),
     .datapath_active    (datapath_active),
     .spread_valid       (spread_valid),
     .spread_first       (spread_first),

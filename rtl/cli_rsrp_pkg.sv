@@ -4,7 +4,7 @@ package cli_rsrp_pkg;
   import cli_rsrp_tables_pkg::*;
 
   // PIPELINE LATENCIES
-  localparam int SEQ_LATENCY = 4;        // seq_gen in_valid to out_valid
+  localparam int SEQ_LATENCY = 4;        // seq_gen in_valid to out_cos and out_sin
   localparam int DESPREAD_LATENCY = 2;   // despread in_valid to out_valid
   localparam int LANE_LATENCY = 7;       // lane_array last tone in to dump_valid
   localparam int REGEN_AHEAD = 7;        // regen_subtract gen_valid to x_valid of the same tone

@@ -137,7 +137,7 @@ module config_regs
   logic commit_valid;
   logic commit_answer;
 
-  cdc_handshake #(.WIDTH(1)) u_commit_handshake (
+  cdc_handshake #(.WIDTH(1), .SOURCE_HOLDS(1'b1)) u_commit_handshake (
     .src_clk    (hclk),
     .src_rst_n  (hrst_n),
     .src_cancel (compute_in_reset),
@@ -189,7 +189,7 @@ module config_regs
   logic [9:0]    field_len;
   logic [4:0]    field_u;
   logic          field_v;
-  logic [3:0]    field_ncs;
+  logic [3:2]    field_ncs;     // the top bits alone decide n_cs <= 11
   logic [6:0]    length_index;
   logic [5:0]    root_factor;   // u + 1
   logic [9:0]    prime;
@@ -208,7 +208,7 @@ module config_regs
   logic [10:0]   tone_end;
   logic [5:0]    trial;
   logic [12:0]   product_low;   // N (u + 1), split in two 10 x 3 products
-  logic [12:0]   product_high;
+  logic [11:0]   product_high;
   logic [14:0]   root_value;    // A
   logic [9:0]    reduced;
   logic [8:0]    index_times_three;
@@ -289,7 +289,7 @@ module config_regs
   // Rule of one resource, on the registered fields
   assign tone_end = {1'b0, field_start} + {1'b0, field_len};
   assign resource_ok = field_len >= 10'd36 && field_len <= SET_TONES && tone_end <= {1'b0, SET_TONES}
-                       && field_u <= 5'd29 && field_ncs <= 4'd11;
+                       && field_u <= 5'd29 && field_ncs != 2'b11;
 
   // Length index M / 12 as (M / 4) * 171 / 512, exact for every 8-bit M / 4
   assign index_product = {8'd0, field_len[9:2]} * 16'd171;
@@ -330,7 +330,7 @@ module config_regs
             field_len <= pend_len[r];
             field_u <= pend_u[r];
             field_v <= pend_v[r];
-            field_ncs <= pend_ncs[r];
+            field_ncs <= pend_ncs[r][3:2];
           end
         end
       end
@@ -350,7 +350,7 @@ module config_regs
       end
       COMMIT_MULTIPLY: begin
         product_low <= {3'd0, prime} * {10'd0, root_factor[2:0]};
-        product_high <= {3'd0, prime} * {10'd0, root_factor[5:3]};
+        product_high <= 12'({3'd0, prime} * {10'd0, root_factor[5:3]});
       end
       COMMIT_PRODUCT: begin
         dividend <= {root_value, 1'b0};

@@ -36,7 +36,6 @@ module engine_seq
   output logic wb_en,
   output logic [9:0] wb_tone,
   output logic [31:0] wb_data,
-  input  logic rd_valid,
 
   // SEQUENCE
   output logic seq_valid,
@@ -45,8 +44,6 @@ module engine_seq
   output logic [9:0] seq_q,
   output logic [19:0] seq_recip,
   output logic [3:0] seq_ncs,
-  input  logic seq_out_valid,
-  input  logic seq_out_first,
   output logic datapath_active,              // sequence and despread clock enable
 
   // DESPREAD AND LANES
@@ -326,6 +323,13 @@ module engine_seq
     end
 
   // symbol and resource settings
+  // Both indexes stop at resource 4, so that the reads are defined from any register state.
+  logic [2:0] position_row;
+  logic [2:0] picked;
+
+  assign position_row = (position > 3'd4) ? 3'd4 : position;
+  assign picked = (order[position_row] > 3'd4) ? 3'd4 : order[position_row];
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       symbol_tones <= queue_tones[0];
@@ -333,15 +337,15 @@ module engine_seq
       order_count <= enabled_count;
     end
     if (state == STATE_PICK) begin
-      resource <= order[position];
-      tone_start <= act_start[order[position]];
-      tone_length <= act_len[order[position]];
-      tone_offset <= act_offset[order[position]];
-      peak_index <= act_index[order[position]];
-      seq_nzc <= act_nzc[order[position]];
-      seq_q <= act_q[order[position]];
-      seq_recip <= act_recip[order[position]];
-      seq_ncs <= act_ncs[order[position]];
+      resource <= picked;
+      tone_start <= act_start[picked];
+      tone_length <= act_len[picked];
+      tone_offset <= act_offset[picked];
+      peak_index <= act_index[picked];
+      seq_nzc <= act_nzc[picked];
+      seq_q <= act_q[picked];
+      seq_recip <= act_recip[picked];
+      seq_ncs <= act_ncs[picked];
     end
     if (start_resource || (state == STATE_MEASURE && issue_last) || state == STATE_WAIT_TAPS)
       tone_address <= tone_start;
@@ -363,13 +367,13 @@ module engine_seq
   logic [LINE_LENGTH:0] line_subtract;
   logic [LINE_LENGTH:0] line_first;
   logic [LINE_LENGTH:0] line_last;
-  logic [LINE_LENGTH:0][1:0] line_pass;
+  logic [LANE_TIME:0][1:0] line_pass;         // read by the lanes alone
   logic [LINE_LENGTH:0][9:0] line_tone;
   logic [LINE_LENGTH:1] stage_valid;
   logic [LINE_LENGTH:1] stage_subtract;
   logic [LINE_LENGTH:1] stage_first;
   logic [LINE_LENGTH:1] stage_last;
-  logic [LINE_LENGTH:1][1:0] stage_pass;
+  logic [LANE_TIME:1][1:0] stage_pass;
   logic [LINE_LENGTH:1][9:0] stage_tone;
 
   assign line_valid = {stage_valid, state == STATE_MEASURE || state == STATE_SUBTRACT};
@@ -389,7 +393,7 @@ module engine_seq
     stage_subtract <= line_subtract[LINE_LENGTH-1:0];
     stage_first <= line_first[LINE_LENGTH-1:0];
     stage_last <= line_last[LINE_LENGTH-1:0];
-    stage_pass <= line_pass[LINE_LENGTH-1:0];
+    stage_pass <= line_pass[LANE_TIME-1:0];
     stage_tone <= line_tone[LINE_LENGTH-1:0];
   end
 
@@ -642,11 +646,12 @@ module engine_seq
 
   read_data_aligned: assert property (
     @(posedge clk) disable iff (!rst_n)
-    (spread_valid || x_valid) |-> rd_valid);
+    (spread_valid || x_valid) |-> $past(rd_en, READ_LATENCY));
 
   sequence_aligned: assert property (
     @(posedge clk) disable iff (!rst_n)
-    (spread_valid || gen_valid) |-> seq_out_valid && seq_out_first == spread_first);
+    (spread_valid || gen_valid) |-> $past(seq_valid, SEQ_LATENCY)
+                                    && $past(seq_first, SEQ_LATENCY) == spread_first);
 
   regeneration_aligned: assert property (
     @(posedge clk) disable iff (!rst_n)

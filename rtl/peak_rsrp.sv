@@ -34,7 +34,20 @@ module peak_rsrp
 );
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam logic [LANE_BITS-1:0] LAST_LANE = LANE_BITS'(LANES - 1);
+  localparam logic [6:0] LAST_ROW = 7'd68;          // last row of the weight tables
   localparam logic [6:0] ADJACENT_INDEX = 7'd34;    // adjacent taps are kept from M = 408 on
+
+  // INDEX CLAMPS
+  // A lane, slot or table row past the last one reads the last one, so that every read is defined
+  // from any register state.
+  function automatic logic [LANE_BITS-1:0] lane_of(input logic [LANE_BITS-1:0] lane);
+    return (lane > LAST_LANE) ? LAST_LANE : lane;
+  endfunction
+
+  function automatic logic [1:0] slot_of(input logic [1:0] step);
+    return (step == 2'd3) ? 2'd2 : step;
+  endfunction
 
   typedef enum logic [2:0] {
     KIND_NONE,
@@ -67,6 +80,7 @@ module peak_rsrp
 
   // RESOURCE SETTINGS
   logic [6:0] table_index;
+  logic [6:0] table_row;
   logic [9:0] tap_offset;
   logic long_resource;
 
@@ -77,14 +91,18 @@ module peak_rsrp
       long_resource <= index >= ADJACENT_INDEX;
     end
 
+  assign table_row = (table_index > LAST_ROW) ? LAST_ROW : table_index;
+
   // DUMP SCAN
   logic scan_active;
   logic [LANE_BITS-1:0] scan_lane;
   logic [4:0] pass_base;
   logic [4:0] scan_index;
+  logic [LANE_BITS-1:0] scan_row;
   logic accumulator_saturated;
 
   assign scan_index = pass_base + 5'(scan_lane);
+  assign scan_row = lane_of(scan_lane);
 
   always_ff @(posedge peak_clk)
     if (!rst_n) begin
@@ -119,8 +137,8 @@ module peak_rsrp
   always_ff @(posedge peak_clk)
     if (scan_active) begin
       tap_write_index <= scan_index;
-      tap_write_i <= dump_i[scan_lane];
-      tap_write_q <= dump_q[scan_lane];
+      tap_write_i <= dump_i[scan_row];
+      tap_write_q <= dump_q[scan_row];
     end
 
   // KEPT TAPS
@@ -236,27 +254,27 @@ module peak_rsrp
   logic [25:0] weight_imag;
 
   always_comb begin
-    weight_real = WEIGHT_ONE[table_index];
+    weight_real = WEIGHT_ONE[table_row];
     weight_imag = '0;
     if (phase == PHASE_TAPS) begin
       if (kept_count == 2'd2) begin
         if (step_diagonal) begin
-          weight_real = WEIGHT_TWO_00[table_index];
+          weight_real = WEIGHT_TWO_00[table_row];
         end else begin
-          weight_real = WEIGHT_TWO_01_RE[table_index];
-          weight_imag = WEIGHT_TWO_01_IM[table_index];
+          weight_real = WEIGHT_TWO_01_RE[table_row];
+          weight_imag = WEIGHT_TWO_01_IM[table_row];
         end
       end else if (kept_count == 2'd3) begin
         if (step_diagonal && step_k == 2'd1) begin
-          weight_real = WEIGHT_THREE_11[table_index];
+          weight_real = WEIGHT_THREE_11[table_row];
         end else if (step_diagonal) begin
-          weight_real = WEIGHT_THREE_00[table_index];
+          weight_real = WEIGHT_THREE_00[table_row];
         end else if (step_k == 2'd1 || step_l == 2'd1) begin
-          weight_real = WEIGHT_THREE_01_RE[table_index];
-          weight_imag = WEIGHT_THREE_01_IM[table_index];
+          weight_real = WEIGHT_THREE_01_RE[table_row];
+          weight_imag = WEIGHT_THREE_01_IM[table_row];
         end else begin
-          weight_real = WEIGHT_THREE_02_RE[table_index];
-          weight_imag = WEIGHT_THREE_02_IM[table_index];
+          weight_real = WEIGHT_THREE_02_RE[table_row];
+          weight_imag = WEIGHT_THREE_02_IM[table_row];
         end
       end
     end
@@ -280,8 +298,8 @@ module peak_rsrp
   logic [21:0] normal_i [3];
   logic [21:0] normal_q [3];
 
-  assign slot_i = (phase == PHASE_TAPS) ? kept_i[step_l] : kept_i[step_k];
-  assign slot_q = (phase == PHASE_TAPS) ? kept_q[step_l] : kept_q[step_k];
+  assign slot_i = (phase == PHASE_TAPS) ? kept_i[slot_of(step_l)] : kept_i[slot_of(step_k)];
+  assign slot_q = (phase == PHASE_TAPS) ? kept_q[slot_of(step_l)] : kept_q[slot_of(step_k)];
 
   always_ff @(posedge peak_clk)
     if (!rst_n)
@@ -303,10 +321,10 @@ module peak_rsrp
     op_b1 <= signed'(weight_real);
     if (scan_active) begin
       op_kind <= KIND_POWER;
-      op_a0 <= {{8{dump_i[scan_lane][27]}}, dump_i[scan_lane][27:8]};
-      op_b0 <= {{6{dump_i[scan_lane][27]}}, dump_i[scan_lane][27:8]};
-      op_a1 <= {{8{dump_q[scan_lane][27]}}, dump_q[scan_lane][27:8]};
-      op_b1 <= {{6{dump_q[scan_lane][27]}}, dump_q[scan_lane][27:8]};
+      op_a0 <= {{8{dump_i[scan_row][27]}}, dump_i[scan_row][27:8]};
+      op_b0 <= {{6{dump_i[scan_row][27]}}, dump_i[scan_row][27:8]};
+      op_a1 <= {{8{dump_q[scan_row][27]}}, dump_q[scan_row][27:8]};
+      op_b1 <= {{6{dump_q[scan_row][27]}}, dump_q[scan_row][27:8]};
     end else if (phase == PHASE_TAPS) begin
       if (step_diagonal) begin
         op_kind <= KIND_DIAGONAL;
@@ -325,10 +343,10 @@ module peak_rsrp
       op_kind <= KIND_RSRP;
       op_clear <= step_k == 2'd0;
       op_end <= step_last_row;
-      op_a0 <= 28'(signed'(normal_i[step_k]));
-      op_b0 <= 26'(signed'(tap_i[step_k]));
-      op_a1 <= 28'(signed'(normal_q[step_k]));
-      op_b1 <= 26'(signed'(tap_q[step_k]));
+      op_a0 <= 28'(signed'(normal_i[slot_of(step_k)]));
+      op_b0 <= 26'(signed'(tap_i[slot_of(step_k)]));
+      op_a1 <= 28'(signed'(normal_q[slot_of(step_k)]));
+      op_b1 <= 26'(signed'(tap_q[slot_of(step_k)]));
     end
   end
 
@@ -498,8 +516,8 @@ module peak_rsrp
   logic scan_done;
 
   // The dump registers hold until the next pass ends, so the tap is read again here.
-  assign power_tap_i = dump_i[power_lane];
-  assign power_tap_q = dump_q[power_lane];
+  assign power_tap_i = dump_i[lane_of(power_lane)];
+  assign power_tap_q = dump_q[lane_of(power_lane)];
 
   always_ff @(posedge peak_clk)
     if (power_valid) begin

@@ -16,8 +16,7 @@ module residual_buffer (
   input  logic        wb_en,
   input  logic [9:0]  wb_tone,
   input  logic [31:0] wb_data,
-  output logic        rd_valid,            // four cycles after rd_en
-  output logic [31:0] rd_data
+  output logic [31:0] rd_data              // four cycles after rd_en
 );
 
   // BANK REQUESTS
@@ -98,13 +97,11 @@ module residual_buffer (
       pins_read <= 1'b0;
       macro_read <= 1'b0;
       hold_valid <= 1'b0;
-      rd_valid <= 1'b0;
       macro_reads <= '0;
     end else begin
       pins_read <= rd_en;
       macro_read <= pins_read;
       hold_valid <= macro_read;
-      rd_valid <= hold_valid;
       macro_reads <= bank_ce & ~bank_we;
     end
 

@@ -10,8 +10,6 @@ module seq_gen
   input  logic [9:0] q,
   input  logic [19:0] recip,
   input  logic [3:0] ncs,
-  output logic out_valid,
-  output logic out_first,
   output logic signed [9:0] out_cos,
   output logic signed [9:0] out_sin
 );
@@ -96,17 +94,6 @@ module seq_gen
       shift <= shift_wrapped[4] ? shift_sum[3:0] : shift_wrapped[3:0];
     end
 
-  // PIPELINE CONTROL
-  logic [2:0] stage_valid;
-  logic [2:0] stage_first;
-
-  always_ff @(posedge clk) begin
-    stage_valid <= {stage_valid[1:0], in_valid};
-    stage_first <= {stage_first[1:0], in_valid & in_first};
-    out_valid <= stage_valid[2];
-    out_first <= stage_first[2];
-  end
-
   // PHASE TO ANGLE
   function automatic logic [9:0] shift_angle_of(input logic [3:0] index);
     shift_angle_of = 10'd0;
@@ -117,7 +104,7 @@ module seq_gen
 
   logic [9:0] tone_phase;
   logic [3:0] tone_shift;
-  logic [19:0] product_low;
+  logic [9:0] product_low;
   logic [13:0] product_high;
   logic [9:0] shift_angle;
   logic [9:0] angle;
@@ -127,15 +114,16 @@ module seq_gen
     tone_shift <= shift_now;
   end
 
-  // The angle takes bits 23:14 of the product alone, and the high half is cut to match.
+  // The angle takes bits 23:14 of the product alone. The low half keeps its bits from 10 up, since
+  // the bits below cannot carry into the rounded sum, and the high half is cut to match.
   always_ff @(posedge clk) begin
-    product_low <= tone_phase * reciprocal[9:0];
+    product_low <= 10'(({10'd0, tone_phase} * {10'd0, reciprocal[9:0]}) >> 10);
     product_high <= 14'(tone_phase * reciprocal[19:10]);
     shift_angle <= shift_angle_of(tone_shift);
   end
 
   always_ff @(posedge clk)
-    angle <= shift_angle - 10'((24'(product_low) + {product_high, 10'd0} + 24'd8192) >> 14);
+    angle <= shift_angle - 10'((14'(product_low) + product_high + 14'd8) >> 4);
 
   // SINE LOOKUP
   always_ff @(posedge clk) begin

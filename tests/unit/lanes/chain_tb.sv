@@ -42,7 +42,6 @@ module chain_tb #(
 
   // UNITS
   logic sequence_valid;
-  logic sequence_first;
   logic signed [9:0] sequence_cos;
   logic signed [9:0] sequence_sin;
   logic y_valid;
@@ -61,7 +60,15 @@ module chain_tb #(
 
   seq_gen u_seq_gen (
     .clk(clk), .in_valid(seq_valid), .in_first(seq_first), .nzc(nzc), .q(q), .recip(recip), .ncs(ncs),
-    .out_valid(sequence_valid), .out_first(sequence_first), .out_cos(sequence_cos), .out_sin(sequence_sin));
+    .out_cos(sequence_cos), .out_sin(sequence_sin));
+
+  // The generator carries no valid, so the bench delays the request by SEQ_LATENCY.
+  logic [SEQ_LATENCY-1:0] sequence_line = '0;
+
+  always @(posedge clk)
+    sequence_line <= {sequence_line[SEQ_LATENCY-2:0], seq_valid};
+
+  assign sequence_valid = sequence_line[SEQ_LATENCY-1];
 
   despread u_despread (
     .clk(clk), .in_valid(despread_valid), .in_first(despread_first), .in_last(despread_last),

@@ -20,6 +20,19 @@ module seq_gen_tb;
 
   seq_gen dut (.*);
 
+  // OUTPUT TIMING
+  // The generator carries no valid or first flag, so the bench delays its own by SEQ_LATENCY.
+  logic [SEQ_LATENCY-1:0] valid_line = '0;
+  logic [SEQ_LATENCY-1:0] first_line = '0;
+
+  always @(posedge clk) begin
+    valid_line <= {valid_line[SEQ_LATENCY-2:0], in_valid};
+    first_line <= {first_line[SEQ_LATENCY-2:0], in_valid & in_first};
+  end
+
+  assign out_valid = valid_line[SEQ_LATENCY-1];
+  assign out_first = first_line[SEQ_LATENCY-1];
+
   // EXPECTED TONES
   typedef struct {
     int cos_value;
