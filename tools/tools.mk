@@ -30,4 +30,4 @@ SIM ?= $(POPPY) sim --threads 4 --top {top} -f {files}
 SIM_GATE ?= $(POPPY) sim -nospecify --threads 4 --top {top} -f {files}
 
 # $(call equivalence,FOLDER,NETLIST,STAGES): the netlist against the RTL, scan held off and its outputs left out.
-equivalence = tools/equivalence.sh $(1) $(2) $(3) "$(SLOW_LIBS)" "$(LANES)" "$(RTL_FILES)"
+equivalence = THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) "$(SLOW_LIBS)" "$(LANES)" "$(RTL_FILES)"
