@@ -5,7 +5,7 @@ include tools/tools.mk
 LANES ?= 6
 RTL_FILES ?= $(shell python3 scripts/rtl_files.py)
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 SYNTH := $(BUILD)/synth
 PLACE := $(BUILD)/place
@@ -35,12 +35,15 @@ $(SYNTH)/cli_rsrp.v: $(SYNTH)/inputs.sha
 synth: $(SYNTH)/cli_rsrp.v
 
 # LAYOUT STAGES
-# Each stage reads the one before as a database and writes its own database and DEF.
+# Each stage reads the one before as a database and writes its own database and DEF. REGIONS=0 places
+# without the fences of the floorplan's regions.
 LAYOUT_COMMON := flow/setup.tcl flow/outline.tcl constraints/func.sdc
+REGIONS ?= 1
+export REGIONS
 
 define layout_stage
 $(PLACE)/$(1).sha: $(3) FORCE
-	$$(call stamp,$(LAYOUT_COMMON) flow/$(2).tcl $(3),)
+	$$(call stamp,$(LAYOUT_COMMON) flow/$(2).tcl $(4) $(3),$(5))
 
 $(PLACE)/$(1).odb: $(PLACE)/$(1).sha
 	$$(call layout,$(PLACE),$(1),$(2),$(3))
@@ -52,7 +55,7 @@ $(eval $(call layout_stage,3_pins,pins,$(PLACE)/2_macros.odb))
 $(eval $(call layout_stage,4_taps,taps,$(PLACE)/3_pins.odb))
 $(eval $(call layout_stage,5_grid,power_grid,$(PLACE)/4_taps.odb))
 $(eval $(call layout_stage,6_scan,scan_swap,$(PLACE)/5_grid.odb))
-$(eval $(call layout_stage,7_global,global_place,$(PLACE)/6_scan.odb))
+$(eval $(call layout_stage,7_global,global_place,$(PLACE)/6_scan.odb,flow/regions.tcl flow/region_boxes.tcl,REGIONS=$(REGIONS)))
 $(eval $(call layout_stage,8_stitch,scan_stitch,$(PLACE)/7_global.odb))
 $(eval $(call layout_stage,9_placed,detail_place,$(PLACE)/8_stitch.odb))
 

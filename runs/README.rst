@@ -67,3 +67,19 @@ density overflow, since no run has been routed yet.
      - 0.10
      - not routed
      - 53.0%
+   * - `placement_regions <placement_regions.rst>`_, 6 lanes, free placement of the same netlist
+     - detailed placement
+     - +13.1
+     - 0
+     - +13.8
+     - 0.12
+     - not routed
+     - 53.5%
+   * - `placement_regions <placement_regions.rst>`_, 6 lanes, every unit fenced in its region
+     - detailed placement
+     - +18.7
+     - 0
+     - +5.5
+     - 0.11
+     - not routed
+     - 53.5%

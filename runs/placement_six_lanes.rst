@@ -165,16 +165,16 @@ the flat netlist, so we counted registers by region:
      - 994 in the lane quadrant, 139 in the strip
 
 The global placer takes only the SRAMs and pins as anchors, and it fills the free south arm with lanes and
-pulls the subtract datapath toward set 0. The picture ``doc/layout.png`` (``make picture``) shows the same,
-with the registers of each unit in one colour.
+pulls the subtract datapath toward set 0. The picture from ``make picture`` showed the same, with the
+registers of each unit in one colour.
 
 We tried placement regions on a copy of the scan stage: one for the lanes over the quadrant and under the
 hub, and one for the regenerate-subtract unit in the south arm below set 1, each holding its unit's registers
 and the logic of their input cones. Both units then sat where the plan puts them, but the peak unit was
 pushed out across the hub and the AHB strip, and setup fell to -229.9 ps on
 ``u_peak_rsrp.low_product0[41]``. Regions would be needed for every unit, sized to the six-lane areas, so the
-flow keeps the free placement for now. The routed run will show whether congestion around the SRAM rows
-calls for the plan's arrangement.
+flow kept the free placement at this point. `placement_regions <placement_regions.rst>`_ fences every unit
+and replaces it.
 
 The scan shift through all 16 chains and the four-state reset check pass on the placed netlist, and the early
 sign-off run passes its constraint, exception, SDC and tap checks. Equivalence of the placed netlist with the

@@ -94,42 +94,87 @@ result slvt_share [expr {$slvt_share <= 0.25}] [format "%d of %d logic cells, %.
                                                     $slvt_count $logic_count [expr {100 * $slvt_share}]]
 
 # REGION DENSITY
-# Cell area over the free row area of each region of the floorplan, by cell centres.
-set regions [list \
-    "west arm"        [list 0 $notch_y $notch_x $die_height] \
-    "ingress strip"   [list [expr {$notch_x - 14}] $notch_y $notch_x [expr {$notch_y + 46}]] \
-    "hub"             [list [expr {$notch_x - 30}] [expr {$notch_y - 30}] $notch_x $notch_y] \
-    "lane quadrant"   [list 0 16 [expr {$notch_x - 30}] $notch_y] \
-    "lanes under hub" [list [expr {$notch_x - 30}] 16 $notch_x [expr {$notch_y - 30}]] \
-    "AHB strip"       [list 0 0 $notch_x 16] \
-    "south arm east"  [list $notch_x 0 $die_width $notch_y]]
-set densest 0.0
-puts [format "%-16s %10s %10s %8s" region "cells um2" "free um2" density]
-foreach {name region} $regions {
-    lassign $region x0 y0 x1 y1
-    set free 0.0
-    foreach row [$block getRows] {
-        lassign [box $row] rx0 ry0 rx1 ry1
-        set width [expr {min($rx1, $x1) - max($rx0, $x0)}]
-        set height [expr {min($ry1, $y1) - max($ry0, $y0)}]
-        if {$width > 0 && $height > 0} {
-            set free [expr {$free + $width * $height}]
+# Cell area over the free row area of each region of the floorplan, by cell centres. The regions are those
+# that fence the units during global placement.
+source flow/region_boxes.tcl
+
+proc region_of {x y} {
+    dict for {name boxes} $::region_boxes {
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                return $name
+            }
         }
     }
-    set used 0.0
-    foreach inst $cells {
-        lassign [box $inst] cx0 cy0 cx1 cy1
-        set x [expr {($cx0 + $cx1) / 2}]
-        set y [expr {($cy0 + $cy1) / 2}]
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-            set used [expr {$used + ($cx1 - $cx0) * ($cy1 - $cy0)}]
-        }
-    }
-    set density [expr {$free > 0 ? $used / $free : 0}]
-    set densest [expr {max($densest, $density)}]
-    puts [format "%-16s %10.0f %10.0f %7.1f%%" $name $used $free [expr {100 * $density}]]
+    return outside
 }
+
+set used [dict create]
+set registers [dict create]
+foreach inst $cells {
+    lassign [box $inst] cx0 cy0 cx1 cy1
+    set where [region_of [expr {($cx0 + $cx1) / 2}] [expr {($cy0 + $cy1) / 2}]]
+    dict set used $where [expr {([dict exists $used $where] ? [dict get $used $where] : 0) + ($cx1 - $cx0) * ($cy1 - $cy0)}]
+    set master [$inst getMaster]
+    if {([$master isSequential] || [string match ICG* [$master getName]]) && [regexp {^(u_[a-z_]+)} [$inst getName] -> unit]} {
+        set home ""
+        dict for {name units} $region_units {
+            if {$unit in $units} {
+                set home $name
+            }
+        }
+        foreach {pattern name} $moved_registers {
+            if {[string match $pattern [$inst getName]]} {
+                set home $name
+            }
+        }
+        dict lappend registers $unit [list $home $where]
+    }
+}
+
+set densest 0.0
+puts [format "%-12s %10s %10s %8s" region "cells um2" "free um2" density]
+dict for {name boxes} $region_boxes {
+    set free [row_area $boxes]
+    set area [expr {[dict exists $used $name] ? [dict get $used $name] : 0}]
+    set density [expr {$free > 0 ? $area / $free : 0}]
+    set densest [expr {max($densest, $density)}]
+    puts [format "%-12s %10.0f %10.0f %7.1f%%" $name $area $free [expr {100 * $density}]]
+}
+puts [format "%-12s %10.0f" outside [expr {[dict exists $used outside] ? [dict get $used outside] : 0}]]
 result region_density [expr {$densest <= 0.65}] [format "densest region %.1f%% (at most 65%%)" [expr {100 * $densest}]]
+
+# UNITS IN THEIR REGIONS
+# Registers and clock gates keep their unit's name, so they show where each unit lies. At least 90% of each
+# unit's registers must sit in their own region, which for a few boundary registers is the region of the
+# unit that they feed.
+set strays {}
+puts [format "%-18s %-10s %9s %s" unit region registers "share at home, elsewhere"]
+dict for {name units} $region_units {
+    foreach unit $units {
+        if {![dict exists $registers $unit]} {
+            continue
+        }
+        set places [dict get $registers $unit]
+        set home 0
+        set elsewhere [dict create]
+        foreach place $places {
+            lassign $place wanted where
+            if {$where eq $wanted} {
+                incr home
+            } else {
+                dict incr elsewhere $where
+            }
+        }
+        set share [expr {double($home) / [llength $places]}]
+        puts [format "%-18s %-10s %9d %5.1f%% %s" $unit $name [llength $places] [expr {100 * $share}] $elsewhere]
+        if {$share < 0.9} {
+            lappend strays [format "%s %.1f%%" $unit [expr {100 * $share}]]
+        }
+    }
+}
+result unit_regions [expr {![llength $strays]}] [expr {[llength $strays] ? "below 90% in their region: [join $strays {, }]" : "every unit has at least 90% of its registers in its region"}]
 
 # MACROS
 set set0 {}
