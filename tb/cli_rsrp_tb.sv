@@ -1183,6 +1183,54 @@ module cli_rsrp_tb;
     send_symbol(cfg);
     wait_quiet();
     check_state("after the first commit after rst_n");
+
+    // COMMIT and ERRORS writes as both resets end
+    for (int point = 0; point < 8; point++) begin
+      real lag = 0.1 + 0.3 * real'(point) + real'($urandom_range(200, 0)) / 1000.0;
+      ops.delete();
+      if (point % 4 == 3)
+        ops.push_back(make_op(1'b1, ADDR_ERRORS, 32'h1F));
+      else
+        ops.push_back(make_op(1'b1, ADDR_COMMIT, $urandom));
+      both_then(ops, lag);
+      if (ops[0].aborted) begin
+        fail($sformatf("%s write right after both resets was aborted", (point % 4 == 3) ? "ERRORS" : "COMMIT"));
+      end
+      else if (point % 4 != 3 && !ops[0].error) begin
+        board.by_tag[1] = pending.copy();
+        finish_commit(pending);
+      end
+      repeat (20)
+        @(posedge hclk);
+      $display("both resets, rst_n %0.2f ns after hresetn: %s", lag, ops[0].error ? "ERROR" : "OKAY");
+      check_state($sformatf("after both resets ended together (point %0d)", point));
+    end
+  endtask
+
+  // rst_n is released lag_ns after hresetn, whose release starts the transfers
+  task automatic both_then(ref ahb_op_t ops [$], input real lag_ns);
+    bus_request request = new();
+    @(posedge hclk);
+    #(0.3);
+    rst_n = 1'b0;
+    on_compute_reset();
+    hresetn = 1'b0;
+    pending = new();
+    request.ops = ops;
+    request.release_at = $realtime + 34.0 * clk_period;
+    fork
+      begin
+        @(posedge hresetn);
+        #(lag_ns);
+        rst_n = 1'b1;
+        rst_rise_time = $realtime;
+        stream_abort = 1'b0;
+      end
+    join_none
+    ahb_request(request);
+    ops = request.ops;
+    while (!rst_n)
+      @(posedge hclk);
   endtask
 
   // ERROR CASES
@@ -1320,6 +1368,8 @@ module cli_rsrp_tb;
     check_state("saturation");
     if (!board.expected_errors()[ERR_SATURATION])
       fail("saturation case not reached");
+    read_profile(121);
+    read_profile(24 + 7);
     clear_errors(5'b10000);
 
     // bus errors: size, alignment, unmapped and read-only addresses
@@ -1418,6 +1468,36 @@ module cli_rsrp_tb;
     end
     wait_quiet();
     check_state("commits in traffic");
+    short_behind_long();
+  endtask
+
+  // SHORT SYMBOLS BEHIND LONG ONES
+  // A commit waits at the end of each long symbol, so the copy holds the queued symbol back for a few
+  // cycles. The short symbol's length is swept so that it completes in each of those cycles, in both sets.
+  task automatic short_behind_long();
+    config_set cfg = new();
+    tone_frame frames [$];
+    int base = measured_total;
+    int groups = 2 * 18;
+    cfg.r[0] = '{en: 1'b1, start: 0, len: 120, u: random_range(0, 29), v: random_range(0, 1),
+                 ncs: random_range(0, 11), offset: random_range(0, 1023)};
+    commit(cfg);
+    for (int g = 0; g < groups; g++) begin
+      frames.push_back(make_frame(cfg, 120));
+      frames.push_back(make_frame(cfg, random_range(120, 180)));
+      frames.push_back(make_frame(cfg, 1 + g / 2));
+    end
+    fork
+      send_frames(frames);
+    join_none
+    #1;
+    for (int g = 0; g < groups; g++) begin
+      while (measured_total < base + 3 * g + 1)
+        @(posedge clk);
+      commit(cfg, 1'b1, 1'b0);
+    end
+    wait_quiet();
+    check_state("short symbols behind long ones");
   endtask
 
   // SUSTAINED WORKLOAD
