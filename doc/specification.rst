@@ -298,7 +298,9 @@ L      P    one resource  four resources  five resources
 The percentages are of a 30 kHz symbol. A symbol with its normal cyclic prefix is 4,096 + 288 = 4,384 samples
 of 122.88 MHz (TS 38.211, section 5.3.1), or 35,072 ``clk`` cycles, and a slot of 14 symbols averages 35,109.
 The steady-state limit is 4 ((24/L + 1) 816 + 64) cycles between the last reports of successive symbols for four
-resources of 816 tones, 13,312 at L = 8, against the 13,400 that the requirements allow.
+resources of 816 tones, 13,312 at L = 8 and 16,576 at L = 6. The requirements quote 13,400 at L = 8.
+The design uses 43 to 48 cycles of overhead a resource, hand-over included, and the testbench's workload run
+measures 16,476 cycles at L = 6.
 
 Two residual sets let the next symbol arrive while the engine works on the current one. In the subtract pass the
 residual read and its write-back are exactly 5 cycles apart (address register to write). The write bank is then
@@ -330,7 +332,7 @@ The sequencer issues one tone per cycle and lines the units up by these fixed la
      - 7
      - last tone of a pass into the lanes, to the dump of the pass's tap sums
    * - regeneration
-     - 6
+     - 7
      - r(n) into the regeneration, to the residual read data of the same tone
    * - subtract
      - 1
@@ -340,7 +342,7 @@ The sequencer issues one tone per cycle and lines the units up by these fixed la
      - residual read to write-back of the same tone, at the SRAM pins
 
 In a correlation pass the sequence request and the residual read of a tone are issued in the same cycle, so r(n)
-and x reach the despread together. In the subtract pass the read is issued 6 cycles after the sequence request,
+and x reach the despread together. In the subtract pass the read is issued 7 cycles after the sequence request,
 so the regenerated tone is ready when x arrives, and the write-back follows 5 cycles after the read (4 for the read
 and 1 for the subtract). The next resource's first read waits until the last write-back has reached the macro.
 

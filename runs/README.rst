@@ -83,3 +83,27 @@ density overflow, since no run has been routed yet.
      - 0.11
      - not routed
      - 53.5%
+   * - `equivalence <equivalence.rst>`_, 6 lanes, placed netlist against the RTL
+     - equivalence
+     - 
+     - 
+     - 
+     - 
+     - 
+     - equivalent, strict mode
+   * - `placement_regions <placement_regions.rst>`_, commit 843f30a, CI run and make place
+     - detailed placement
+     - +18.7
+     - 0
+     - +5.5 (FF -15.0 on SRAM inputs)
+     - 0.11
+     - not routed
+     - 53.5%
+   * - `bench_mutants_coverage <bench_mutants_coverage.rst>`_, commit 67d7c91
+     - bench, mutants, coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 runs pass; mutants 28/30 and 18/20
