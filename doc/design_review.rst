@@ -117,7 +117,7 @@ covers the fault.
      - minor
      - Without an active configuration ``tone_ready`` stays 1 and whole symbols are discarded. Measurement starts at
        the first ``tone_first`` after the copy.
-     - first_access, commit_traffic
+     - errors (symbols before and across the first copy)
    * - R18
      - A second COMMIT write while one is outstanding toggles the request and loses the handshake.
      - serious
@@ -128,7 +128,7 @@ covers the fault.
      - minor
      - Each resource's last measured RSRP under the active configuration, unchanged when skipped, 0 after a copy,
        ties by the lower index.
-     - order, random
+     - order, errors (symbols after a skipped resource)
    * - R20
      - Software cannot tell whether the 24 tap entries of a resource come from one symbol.
      - minor
