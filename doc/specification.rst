@@ -250,12 +250,24 @@ fakeram7_128x64    1      16.72 x 21.6    361
 total                                     3,170
 =================  =====  ==============  =====================
 
-With 7,840 um2 of cells after scan insertion and 3,170 um2 of SRAM, the 53% starting utilization gives an L of
-(7,840 + 3,170) / 0.53 = 20,770 um2, about 20,800 um2. The L keeps 1 - 0.40 x 0.45 = 82% of its bounding box, so
-the box is about 25,400 um2, near 157 x 162 um, and the notch is 0.40 x 157 = 63 um wide and 0.45 x 162 = 73 um
-high. A residual row is four macros (33.4 um), two 12 um pin channels and 4 um of halos between the pairs,
-about 61 um, which fits under the 63 um notch wall in the south arm. The south arm is 162 - 73 = 89 um high, and
-below set 1 (42 um and its halo) about 45 um remain for the regenerate-subtract unit.
+The architecture's estimate of 7,840 um2 of cells after scan insertion gave an L of (7,840 + 3,170) / 0.53 =
+20,770 um2. The first synthesis at six lanes came out larger, and the scan netlist with its taps and the SRAMs
+covers 11,604 um2, so the L needs 11,604 / 0.53 = 21,900 um2 of core. The L keeps 1 - 0.40 x 0.45 = 82% of its
+bounding box, which gives a die of 163.08 x 169.02 um (3,020 sites by 626 rows, 22,597 um2 of L) with a notch of
+65.23 x 76.14 um and a core 1.08 um inside the die. A residual row is four macros (33.4 um), two 12 um pin
+channels and 4 um of halos between the pairs, about 61 um, which fits under the 65 um notch wall in the south
+arm. The south arm is 169.02 - 76.14 = 92.9 um high, and below set 1 (42 um and its halo) about 48 um remain for
+the regenerate-subtract unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - corners (um), counter-clockwise from the origin
+   * - die
+     - (0, 0), (163.08, 0), (163.08, 92.88), (97.848, 92.88), (97.848, 169.02), (0, 169.02)
+   * - core
+     - (1.08, 1.08), (162.0, 1.08), (162.0, 91.8), (96.768, 91.8), (96.768, 167.94), (1.08, 167.94)
 
 The 53% is taken on the scan netlist at the first placement, before the clock tree and repair, because the scan
 swap adds 11 to 13% of cell area. No region of the floorplan may exceed about 65% cell density against the first
