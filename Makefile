@@ -11,7 +11,7 @@ SYNTH := $(BUILD)/synth
 PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
+.PHONY: synth floorplan place cts check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
     picture FORCE
 .DELETE_ON_ERROR:
 
@@ -69,6 +69,16 @@ $(PLACE)/timing_ff.txt: $(PLACE)/9_placed.odb flow/report_timing.tcl
 
 place: $(PLACE)/timing_ss.txt $(PLACE)/timing_ff.txt
 	@for report in $^; do echo $$report; head -4 $$report; done
+
+# CLOCK TREE
+# Trees, port budgets from the built tree, and setup and hold repair at both corners, from the placed stage.
+$(eval $(call layout_stage,10_cts,clock_tree,$(PLACE)/9_placed.odb,flow/corners.tcl))
+
+$(PLACE)/timing_cts.txt: $(PLACE)/10_cts.odb flow/corners.tcl flow/report_clock_tree.tcl flow/region_boxes.tcl
+	$(call report_layout,$(PLACE),$(PLACE)/10_cts.odb,report_clock_tree,SS)
+
+cts: $(PLACE)/timing_cts.txt
+	@grep -E '^(SS|FF) |^(clk|hclk) |^clock slew|^hold cells' $<
 
 # CHECKS
 # The floorplan and scan check, on the first legal placement after stitching and on a damaged copy of it,

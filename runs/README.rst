@@ -107,3 +107,11 @@ density overflow, since no run has been routed yet.
      - 
      - 
      - 12 runs pass; mutants 28/30 and 18/20
+   * - `clock_tree <clock_tree.rst>`_, commit 843f30a placement with the clock-tree stage added
+     - clock tree, repair at SS and FF
+     - +23.6
+     - 0
+     - +4.7 (FF)
+     - 
+     - not routed
+     - 53.5% before the tree

@@ -1,0 +1,184 @@
+source flow/corners.tcl
+source flow/outline.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_of {inst pin} {
+    [$inst findITerm $pin] getNet
+}
+
+proc location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set bbox [[$iterm getInst] getBBox]
+        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    }
+    list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+# GATED COMPUTE CLOCK
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[net_of $inst CLK] getName] eq "clk"} {
+        lappend gated_nets [net_of $inst GCLK]
+    }
+}
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own and clock them well before the registers, which
+# costs hold buffers at every SRAM input. Their pins are taken off the clock here and hung on the registers'
+# own tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm clk]
+        lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
+# TRUNK
+# The compute clock enters on the south edge under the lane array. Its trunk runs straight north on the pin's
+# column to the level of the mean of its registers, with a buffer every 30 um or less, and the tree is built
+# from the last one.
+set sink_y {}
+foreach net [concat [$block findNet clk] $gated_nets] {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            lappend sink_y [lindex [location $iterm] 1]
+        }
+    }
+}
+set trunk_top [expr {min([tcl::mathop::+ {*}$sink_y] / [llength $sink_y], $core_notch_y - 5.0)}]
+set trunk_x [expr {double([[[$block findBTerm clk] getBBox] xMin]) / $dbu}]
+set trunk_bottom [expr {$core_bottom + 1.0}]
+set trunk_steps [expr {int(ceil(($trunk_top - $trunk_bottom) / 30.0))}]
+set tap clk
+set trunk_cells {}
+for {set step 0} {$step <= $trunk_steps} {incr step} {
+    set y [expr {$trunk_bottom + $step * ($trunk_top - $trunk_bottom) / $trunk_steps}]
+    set buffer [insert_buffer -net $tap -buffer_cell BUFx12f_ASAP7_75t_L -location [list $trunk_x $y] \
+                    -buffer_name clk_trunk -net_name clk_trunk]
+    lappend trunk_cells $buffer
+    set tap [get_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+}
+
+# The port's net is kept too, or the tree builder puts a root buffer of its own in front of the trunk.
+set_dont_touch $trunk_cells
+set_dont_touch [get_nets clk]
+puts "trunk: [llength $trunk_cells] buffers at x $trunk_x um from y $trunk_bottom to [format %.2f $trunk_top] um, tap net $tap"
+
+# TREES
+# Built from the clock ports, so that the branches behind the clock gates are balanced against the free ones,
+# which a list of nets to build on would not do. The trunk stays as placed. Clock pins must see
+# 60 ps of slew at the typical corner: the tree aims at that limit at the slow corner, and its skew is held to
+# the 30 ps that registers on port paths may stand from the mean.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_L -no_inverters -max_sink_slew 60 -max_skew 30
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a leaf buffer of its own, of the size of the free compute tree's leaf whose driver is nearest
+# to its clock pin, fed from that leaf's parent net and placed at the pin. Hung directly on the leaf, the far
+# profile SRAM slowed the edges of its neighbours' registers to 90 ps.
+set leaves {}
+set queue [list [$block findNet $tap]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential]} {
+            set leaf 1
+        } elseif {[string match BUF* [$master getName]]} {
+            lappend queue [net_of [$iterm getInst] Y]
+        }
+    }
+    if {$leaf} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend leaves [list [$iterm getInst] [location $iterm]]
+            }
+        }
+    }
+}
+foreach entry $sram_clocks {
+    lassign $entry iterm name
+    if {$name ne "clk"} {
+        $iterm connect [$block findNet $name]
+        continue
+    }
+    lassign [location $iterm] x y
+    set distance Inf
+    foreach leaf $leaves {
+        lassign $leaf driver place
+        set gap [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$gap < $distance} {
+            set best $driver
+            set distance $gap
+        }
+    }
+    $iterm connect [net_of $best A]
+    set sram [[$iterm getInst] getName]
+    set side [expr {[[$iterm getInst] getOrient] eq "MY" ? 1.0 : -1.0}]
+    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $sram/clk] \
+        -location [list [expr {$x + $side}] $y] -buffer_name sram_clock -net_name sram_clock
+    puts "$sram clock from the parent of [$best getName] ([[$best getMaster] getName]), [format %.1f $distance] um away"
+}
+
+# PORT BUDGETS
+# Port delays count from the mean arrival of the built tree, so the constraints are read again.
+set clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+puts "port delays of clk count from [get_full_name [lindex $clk_outside 3]], of hclk from [get_full_name [lindex $hclk_outside 3]]"
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# TIMING REPAIR
+# Setup is repaired first with the scan enable held off, as functional timing has it. With the enable free, the
+# timer read the full adders of the worst multiplier path some 30 ps faster, and repair stopped short of
+# functional slack. The enable's buffer tree is kept meanwhile, since a held net has no timing and its buffers would be
+# removed. A second pass with the enable free then mends the enable's own paths at the compute clock's rate.
+set enable_tree {}
+set queue [list [$block findNet scan_en]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [[$inst getMaster] getType] eq "CORE"
+            && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend enable_tree [get_cells [$inst getName]]
+            lappend queue [net_of $inst Y]
+        }
+    }
+}
+set_dont_touch $enable_tree
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5
+unset_case_analysis [get_ports scan_en]
+unset_dont_touch $enable_tree
+repair_timing -setup -setup_margin 5
+
+# Hold at both corners, with the enable free, so that shift paths get their cells too. The SRAM inputs need
+# some 50 ps of hold at the fast corner, so hold repair may also take the kit's delay cells, which the general
+# rule against sub-unit drives bars. Those of the residual SRAMs stand in the channel that each pair's pins face.
+set before [llength [$block getInsts]]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5
+puts "hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+save_stage 10_cts
+write_verilog $::env(STAGE_DIR)/10_cts.v
