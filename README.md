@@ -17,14 +17,15 @@ Run records are in `runs/`, named by run below. Which tool runs each step, and t
 ## Targets and results
 
 The figures come from commit 843f30a: the CI run (`make ci` from a clean clone) and `make place` on that
-commit, recorded in `runs/`. Figures at placement use ideal clocks and placement wire estimates, so they are
+commit, and the clock-tree stage of commit 9bcdebc run on that placement, recorded in `runs/`. Figures at placement use ideal clocks and placement wire estimates, so they are
 not sign-off figures, and every figure that involves the SRAMs rests on their abstract views and is an
 estimate.
 
 | Target (requirements) | Result | Record |
 |---|---|---|
-| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | placed: WNS +18.7 ps, TNS 0 (placement goal -51 ps); no clock tree or routing yet | run `placement_regions` |
-| Hold at SS and FF, 10 ps uncertainty | placed: SS +5.5 ps; FF -15.0 ps (TNS -2,614 ps) on SRAM inputs, before hold repair | run `placement_regions` |
+| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | placed: WNS +18.7 ps, TNS 0 (placement goal -51 ps); after the clock tree and repair: +23.6 ps; not routed | runs `placement_regions`, `clock_tree` |
+| Hold at SS and FF, 10 ps uncertainty | placed: SS +5.5 ps, FF -15.0 ps on SRAM inputs; after the clock tree and 1,504 hold cells: SS +19.4 ps, FF +4.7 ps; not routed | runs `placement_regions`, `clock_tree` |
+| Clock-pin slew at most 60 ps (sign-off, ASAP7) | 44.2 ps worst at SS after the tree, with placement wire estimates; TT not measured | run `clock_tree` |
 | Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; the early sign-off run passes sdc, constrained and exceptions | CI |
 | SLVT at most 25% of cells | 6.5% of logic cells | CI, floorplan check |
 | Starting utilization 53% | 53.5% of the L (scan netlist, taps and SRAMs at first placement; the L was sized to 53.0% before the last RTL changes) | CI, floorplan check |
@@ -52,8 +53,9 @@ Closed:
 
 Open (each item of the sign-off is listed in `signoff/pending`):
 
-- Clock trees, hold repair (FF hold misses at the SRAM inputs), routing, GDS, power, IR drop and the whole
-  sign-off run. The design is not signed off.
+- Routing, GDS, power, IR drop and the whole sign-off run. The clock trees are built and setup and hold are
+  repaired at both corners (`make cts`), but only with placement wire estimates. The design is not signed
+  off.
 - A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar; the survivors left
   are register loads in cycles where the value is unused, argued from the RTL but not proved.
 - The first synthesis sized the L at 53.0%; the RTL changes since (the regeneration split and the equivalence
@@ -72,7 +74,8 @@ no net stops the grid stage, an unconstrained endpoint fails the early run, and 
 floorplan check. Then come the equivalence proof of the placed netlist against the RTL, the scan shift
 simulation and the four-state reset check. Each of the project's own checks also runs on a bad input, where it
 must fail. It takes about 12 minutes on 8 threads. `make place` adds the timing reports at SS and FF, and
-`make picture` draws `doc/layout.png`. The flow stops at detailed placement for now.
+`make picture` draws `doc/layout.png`, and `make cts` builds the clock trees and repairs setup and hold at SS and
+FF. The flow stops there for now.
 
 Tools the project needs: the `signoff` command, Verilator, OpenROAD, Yosys, KLayout, Python 3 with NumPy (only
 to regenerate the constant tables), GNU make, and the synthesis, place-and-route, simulation and equivalence
