@@ -115,3 +115,11 @@ density overflow, since no run has been routed yet.
      - 
      - not routed
      - 53.5% before the tree
+   * - `global_route_trial <global_route_trial.rst>`_, the clock-tree database routed globally
+     - global route, no repair
+     - +19.2
+     - 0
+     - -7.5 (FF, two scan-in heads)
+     - 0
+     - not routed in detail
+     - 
