@@ -45,8 +45,8 @@ Results
      - 9.7 ps
      - 6.2 ps
 
-Before the tree, FF hold was -15.0 ps on 353 SRAM inputs. The last hold repair inserted 1,450 hold buffers (its log's figure), about 500 of them on SRAM inputs, most in
-the channels between the SRAM pairs and the rest in a column beside the profile SRAM's pins. The worst clock-pin slew is 44.2 ps at SS, at the profile SRAM's clock pin, and none of the 8,837 clock
+Before the tree, FF hold was -15.0 ps on 353 SRAM inputs. Hold repair left 1,504 hold cells over its rounds (1,450 in the last round), 503 of them before SRAM inputs,
+423 of those in the channels between the SRAM pairs and the rest in a column beside the profile SRAM's pins. The worst clock-pin slew is 44.2 ps at SS, at the profile SRAM's clock pin, and none of the 8,837 clock
 pins exceeds 60 ps. The slew was not measured at TT, which is where the sign-off command judges it.
 
 The scan shift simulation, the four-state reset check and the equivalence proof pass on the netlist of this

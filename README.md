@@ -24,7 +24,7 @@ estimate.
 | Target (requirements) | Result | Record |
 |---|---|---|
 | 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | placed: WNS +18.7 ps, TNS 0 (placement goal -51 ps); after the clock tree and repair: +23.6 ps; not routed | runs `placement_regions`, `clock_tree` |
-| Hold at SS and FF, 10 ps uncertainty | placed: SS +5.5 ps, FF -15.0 ps on SRAM inputs; after the clock tree and 1,450 hold buffers: SS +19.4 ps, FF +4.7 ps; not routed | runs `placement_regions`, `clock_tree` |
+| Hold at SS and FF, 10 ps uncertainty | placed: SS +5.5 ps, FF -15.0 ps on SRAM inputs; after the clock tree and 1,504 hold cells: SS +19.4 ps, FF +4.7 ps; not routed | runs `placement_regions`, `clock_tree` |
 | Clock-pin slew at most 60 ps (sign-off, ASAP7) | 44.2 ps worst at SS after the tree, with placement wire estimates; TT not measured | run `clock_tree` |
 | Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; the early sign-off run passes sdc, constrained and exceptions | CI |
 | SLVT at most 25% of cells | 6.5% of logic cells | CI, floorplan check |
