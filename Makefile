@@ -11,7 +11,7 @@ SYNTH := $(BUILD)/synth
 PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
-.PHONY: synth floorplan place cts check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
+.PHONY: synth floorplan place cts route check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
     picture FORCE
 .DELETE_ON_ERROR:
 
@@ -79,6 +79,14 @@ $(PLACE)/timing_cts.txt: $(PLACE)/10_cts.odb flow/corners.tcl flow/report_clock_
 
 cts: $(PLACE)/timing_cts.txt
 	@grep -E '^(SS|FF) |^(clk|hclk) |^clock slew|^hold cells' $<
+
+# ROUTING
+# Global route with repair on its wires, then fill and the detailed route on M2 to M7.
+$(eval $(call layout_stage,11_guides,global_route,$(PLACE)/10_cts.odb,flow/corners.tcl))
+$(eval $(call layout_stage,12_route,detail_route,$(PLACE)/11_guides.odb,flow/corners.tcl))
+
+route: $(PLACE)/12_route.odb
+	@grep -E '^(routed|repaired) ' $(PLACE)/11_guides.log
 
 # CHECKS
 # The floorplan and scan check, on the first legal placement after stitching and on a damaged copy of it,
