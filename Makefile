@@ -85,8 +85,16 @@ cts: $(PLACE)/timing_cts.txt
 $(eval $(call layout_stage,11_guides,global_route,$(PLACE)/10_cts.odb,flow/corners.tcl))
 $(eval $(call layout_stage,12_route,detail_route,$(PLACE)/11_guides.odb,flow/corners.tcl))
 
-route: $(PLACE)/12_route.odb
-	@grep -E '^(routed|repaired) ' $(PLACE)/11_guides.log
+# ROUTED REPAIR
+# Setup and hold on extracted parasitics, then the touched nets are routed again.
+$(eval $(call layout_stage,13_eco,eco,$(PLACE)/12_route.odb,flow/corners.tcl))
+
+$(PLACE)/timing_route_%.txt: $(PLACE)/13_eco.odb flow/report_route.tcl
+	$(call report_layout,$(PLACE),$(PLACE)/13_eco.odb,report_route,$(shell echo $* | tr a-z A-Z))
+
+route: $(PLACE)/timing_route_ss.txt $(PLACE)/timing_route_tt.txt $(PLACE)/timing_route_ff.txt
+	@grep -E '^(routed|repaired|extracted) ' $(PLACE)/11_guides.log $(PLACE)/13_eco.log
+	@grep -h -E '^(SS|TT|FF) ' $^
 
 # CHECKS
 # The floorplan and scan check, on the first legal placement after stitching and on a damaged copy of it,

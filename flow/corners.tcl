@@ -36,6 +36,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
 
+# FILL CELLS
+# Decap first where it fits. Gaps beside SLVT cells take SLVT fill, to keep their implant whole.
+set fillers {}
+foreach vt {L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${name}_ASAP7_75t_$vt
+    }
+}
+
 proc save_stage {name} {
     write_db $::env(STAGE_DIR)/$name.odb
     write_def $::env(STAGE_DIR)/$name.def

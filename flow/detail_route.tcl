@@ -4,15 +4,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # FILL
-# Every gap in the rows is filled, decap first where it fits, so that wells and implants run unbroken. Gaps
-# beside SLVT cells take SLVT fill, to keep their implant whole. The fill goes in ahead of the router, which
-# then sees the decap cells' metal.
-set fillers {}
-foreach vt {L SL} {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${name}_ASAP7_75t_$vt
-    }
-}
+# Every gap in the rows is filled, so that wells and implants run unbroken. The fill goes in ahead of the
+# router, which then sees the decap cells' metal.
 filler_placement $fillers
 global_connect
 check_placement -verbose
