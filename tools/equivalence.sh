@@ -57,7 +57,7 @@ golden_x: free
 clock: ['clk', 'hclk']
 control_rule: off
 constants: {scan_en: 0}
-ignored_cells: ['TAPCELL_ASAP7_75t_L']
+ignored_cells: ['TAPCELL_ASAP7_75t_L', 'DECAPx10_ASAP7_75t_L', 'DECAPx6_ASAP7_75t_L', 'DECAPx4_ASAP7_75t_L', 'DECAPx2_ASAP7_75t_L', 'DECAPx1_ASAP7_75t_L', 'FILLER_ASAP7_75t_L', 'FILLERxp5_ASAP7_75t_L', 'DECAPx10_ASAP7_75t_SL', 'DECAPx6_ASAP7_75t_SL', 'DECAPx4_ASAP7_75t_SL', 'DECAPx2_ASAP7_75t_SL', 'DECAPx1_ASAP7_75t_SL', 'FILLER_ASAP7_75t_SL', 'FILLERxp5_ASAP7_75t_SL']
 hints: ['in/stages']
 report_json: 'report.json'
 threads: $threads
