@@ -31,7 +31,7 @@ set before [llength [$block getInsts]]
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 3
 puts "routed repair added [expr {[llength [$block getInsts]] - $before}] cells"
 detailed_placement
 optimize_mirroring
