@@ -11,7 +11,7 @@ SYNTH := $(BUILD)/synth
 PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
+.PHONY: synth floorplan place cts route gds signoff check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
     picture FORCE
 .DELETE_ON_ERROR:
 
@@ -96,6 +96,30 @@ route: $(PLACE)/timing_route_ss.txt $(PLACE)/timing_route_tt.txt $(PLACE)/timing
 	@grep -E '^(routed|repaired|extracted) ' $(PLACE)/11_guides.log $(PLACE)/13_eco.log
 	@grep -h -E '^(SS|TT|FF) ' $^
 
+# GDS
+# The routed database streamed with the kit's cell layouts. The SRAMs have none and stay empty cells.
+FINAL := $(BUILD)/final
+$(FINAL)/cli_rsrp.gds: $(PLACE)/13_eco.odb scripts/def_to_gds.py
+	@mkdir -p $(FINAL)
+	python3 scripts/def_to_gds.py $(PLACE)/13_eco.def $@ > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+
+gds: $(FINAL)/cli_rsrp.gds
+
+# SIGN-OFF
+# Every stage from the RTL to the GDS, the whole sign-off run in both modes at SS, TT and FF, then the
+# project's own checks on the routed netlist. The own checks run whatever the verdict, and make fails if any
+# part failed. RECORD=1 renews runs/signoff.csv.
+signoff: gds route
+	@mkdir -p $(CHECKS)
+	status=0; \
+	$(SIGNOFF) run signoff/cli_rsrp.toml $(if $(RECORD),--record) > $(CHECKS)/signoff_full.txt 2>&1 || status=1; \
+	tail -n 80 $(CHECKS)/signoff_full.txt; \
+	grep -q -E '^SIGNOFF (PASS|OPEN)' $(CHECKS)/signoff_full.txt || status=1; \
+	$(MAKE) check-floorplan check-floorplan-bad || status=1; \
+	$(MAKE) check-scan check-reset NETLIST_STAGE=13_eco || status=1; \
+	$(MAKE) $(BUILD)/equivalence_routed/pass || status=1; \
+	test $$status -eq 0
+
 # CHECKS
 # The floorplan and scan check, on the first legal placement after stitching and on a damaged copy of it,
 # which must fail.
@@ -113,19 +137,21 @@ check-floorplan-bad: $(PLACE)/9_placed.odb
 	@grep -q '^FAIL' $(CHECKS)/floorplan_bad.txt
 
 # SCAN SHIFT AND RESET
-# Shift through every chain of the placed netlist, and four-state reset on it. Each has a bad input that must
-# fail for the reason given: a chain cut at one scan input, and the fabric reset never asserted.
-check-scan: $(PLACE)/9_placed.odb
+# Shift through every chain of a netlist, and four-state reset on it: the placed one in CI, the routed one at
+# sign-off. Each has a bad input that must fail for the reason given: a chain cut at one scan input, and the
+# fabric reset never asserted.
+NETLIST_STAGE ?= 9_placed
+check-scan: $(PLACE)/$(NETLIST_STAGE).odb
 	@mkdir -p $(CHECKS)
-	python3 scripts/scan_shift_sim.py --out-dir $(CHECKS)/scan_shift $(PLACE)/9_placed.v
+	python3 scripts/scan_shift_sim.py --out-dir $(CHECKS)/scan_shift_$(NETLIST_STAGE) $(PLACE)/$(NETLIST_STAGE).v
 	! python3 scripts/scan_shift_sim.py --top scan_case --out-dir $(CHECKS)/scan_cut_si tests/cases/scan_cut_si.v \
 	    > $(CHECKS)/scan_cut_si.txt 2>&1
 	grep 'scan shift: FAIL (chain 6' $(CHECKS)/scan_cut_si.txt
 
-check-reset: $(PLACE)/9_placed.odb
+check-reset: $(PLACE)/$(NETLIST_STAGE).odb
 	@mkdir -p $(CHECKS)
-	python3 scripts/reset_xcheck.py --netlist $(PLACE)/9_placed.v --out-dir $(CHECKS)/reset
-	! python3 scripts/reset_xcheck.py --netlist $(PLACE)/9_placed.v --no-assert hresetn --out-dir $(CHECKS)/reset_bad \
+	python3 scripts/reset_xcheck.py --netlist $(PLACE)/$(NETLIST_STAGE).v --out-dir $(CHECKS)/reset_$(NETLIST_STAGE)
+	! python3 scripts/reset_xcheck.py --netlist $(PLACE)/$(NETLIST_STAGE).v --no-assert hresetn --out-dir $(CHECKS)/reset_bad \
 	    > $(CHECKS)/reset_bad.txt 2>&1
 	grep 'reset xcheck: FAIL (.*ahb_hrdata unknown' $(CHECKS)/reset_bad.txt
 
@@ -139,6 +165,10 @@ picture: $(PLACE)/9_placed.odb
 # the floorplan check, and equivalence of the placed netlist with the RTL.
 $(BUILD)/equivalence/pass: $(PLACE)/9_placed.odb
 	$(call equivalence,$(BUILD)/equivalence,$(PLACE)/9_placed.v,$(SYNTH)/stages)
+	touch $@
+
+$(BUILD)/equivalence_routed/pass: $(PLACE)/13_eco.odb
+	$(call equivalence,$(BUILD)/equivalence_routed,$(PLACE)/13_eco.v,$(SYNTH)/stages)
 	touch $@
 
 ci-flow: $(PLACE)/9_placed.odb

@@ -19,7 +19,7 @@ set groups {
 }
 
 # Highlights work only in the viewer, which draws here without a window. The supply straps are left out, since
-# they would cover the placement.
+# they would cover the placement. A routed layout shows its signal and clock wires too.
 proc draw {groups} {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
@@ -28,6 +28,10 @@ proc draw {groups} {
     gui::set_display_controls "Shape Types/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Highlight selected" visible true
+    if {[info exists ::env(ROUTED)]} {
+        gui::set_display_controls "Nets/Signal" visible true
+        gui::set_display_controls "Nets/Clock" visible true
+    }
     foreach {group patterns} $groups {
         foreach pattern $patterns {
             select -type Inst -name $pattern -highlight $group
