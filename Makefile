@@ -1,4 +1,5 @@
 BUILD ?= build
+SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
@@ -11,7 +12,7 @@ SYNTH := $(BUILD)/synth
 PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route gds signoff check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
+.PHONY: synth floorplan place cts route gds signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
     picture FORCE
 .DELETE_ON_ERROR:
 
@@ -105,11 +106,24 @@ $(FINAL)/cli_rsrp.gds: $(PLACE)/13_eco.odb scripts/def_to_gds.py
 
 gds: $(FINAL)/cli_rsrp.gds
 
+# FEED POINTS
+# Where the modem's grid lands on the M9 straps, for the IR drop. The committed copy is generated from the
+# routed DEF by make feed-points, and sign-off stops if it no longer matches the grid.
+$(BUILD)/feed_points.toml: $(PLACE)/13_eco.odb scripts/feed_points.py
+	python3 scripts/feed_points.py --def $(PLACE)/13_eco.def --out $@
+
+feed-points: $(BUILD)/feed_points.toml
+	python3 scripts/feed_points.py --def $(PLACE)/13_eco.def --out signoff/feed_points.toml
+
+check-feed-points: $(BUILD)/feed_points.toml
+	tail -n +2 $< | cmp -s - <(tail -n +2 signoff/feed_points.toml) || \
+	    { echo "signoff/feed_points.toml does not match the grid: run make feed-points"; exit 1; }
+
 # SIGN-OFF
 # Every stage from the RTL to the GDS, the whole sign-off run in both modes at SS, TT and FF, then the
 # project's own checks on the routed netlist. The own checks run whatever the verdict, and make fails if any
 # part failed. RECORD=1 renews runs/signoff.csv.
-signoff: gds route
+signoff: gds route check-feed-points
 	@mkdir -p $(CHECKS)
 	status=0; \
 	$(SIGNOFF) run signoff/cli_rsrp.toml $(if $(RECORD),--record) > $(CHECKS)/signoff_full.txt 2>&1 || status=1; \

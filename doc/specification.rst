@@ -232,10 +232,21 @@ the layout around the notch's inner corner.
      - south (``clk`` under the lane array, so the tree trunk runs straight north)
      - M5
 
-Signals route on M1 to M7. The grid has M1 and M2 followpins, M5 and M6 straps, and an M8 and M9 mesh whose M9
-straps are the supply pins. SRAM supply pins on M4 join M5 straps over each macro. Static IR drop is held to 3%
-per rail with feed points where the modem's grid lands on the M9 straps, and each SRAM counts as 1.5 mW (an
-estimate, since the abstract views carry no power).
+Signals route on M1 to M7. The grid has M1 and M2 followpins, M5 and M6 straps 5.4 um apart, and an M8 and M9
+mesh 10.8 um apart whose M9 straps are the supply pins. M8 runs over every second M6 strap and joins it through
+M7 straps of 0.544 um, one pair every 21.6 um under the M9 straps, only where they cross. SRAM supply pins on M4
+join M5 straps over each macro.
+
+Static IR drop is held to 3% per rail, with each SRAM counted at 1.5 mW on top of its view's own figure (an
+estimate). The modem's upper grid crosses the block at right angles to the M9 straps, with VDD and VSS straps
+alternating every 25 um, so each rail lands every 50 um, the pitch of the modem's supply bumps. Each of its
+straps lands on every M9 strap of its own net that it crosses, the first VDD row 25 um and the first VSS row
+50 um above the block's lower edge, and the drop is computed with the block fed at these landings alone. A
+denser upper grid or a pad over the straps can only lower the drop, so this landing is taken as the bound.
+
+Clock nets above the leaves are routed on M5 to M7, where the wire has about a third of the lower layers'
+resistance, and the trunk of ``clk`` runs on M7. Leaf nets are left to M2 to M7, so that they reach the register
+pins without via stacks.
 
 Sizes
 ~~~~~
