@@ -170,8 +170,8 @@ check-reset: $(PLACE)/$(NETLIST_STAGE).odb
 	grep 'reset xcheck: FAIL (.*ahb_hrdata unknown' $(CHECKS)/reset_bad.txt
 
 # LAYOUT PICTURE
-picture: $(PLACE)/9_placed.odb
-	DEF=$(PLACE)/9_placed.def IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+picture: $(PLACE)/13_eco.odb
+	DEF=$(PLACE)/13_eco.def ROUTED=1 IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
 	    scripts/layout_picture.tcl > $(PLACE)/picture.log 2>&1 || { tail -20 $(PLACE)/picture.log; exit 1; }
 
 # CONTINUOUS INTEGRATION
