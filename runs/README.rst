@@ -6,7 +6,8 @@ Each run that decided something has a record in this folder. Timing is at the sl
 Hold is read at the same corner with 10 ps of uncertainty, and the fast corner's hold (FF, 0.77 V, 25 C) is
 given in the records. Area is the utilization of the scan netlist with
 taps and SRAMs over the L, as ``scripts/check_floorplan.tcl`` measures it. Overflow is the global placer's
-density overflow, since no run has been routed yet.
+density overflow up to the clock tree, and the global router's overflow after it. Routed runs are timed on
+extracted parasitics with propagated clocks, and their hold is the worst of SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +124,27 @@ density overflow, since no run has been routed yet.
      - 0
      - not routed in detail
      - 
+   * - `first_route <first_route.rst>`_, commit ea5858a, make route
+     - detailed route and repair on extracted wires
+     - +21.6 (report stage), +36.3 (repair stage)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 72 router markers at the notch pins, none in sign-off; drc 5,541 markers before the grid change, 0 after
+     - 45.5% of the core's bounding box
+   * - `signoff_first <signoff_first.rst>`_, route of commit ea5858a, whole sign-off
+     - sign-off
+     - +47.7
+     - 0
+     - +7.0 (FF)
+     - 0
+     - FAIL: structure, crossings, IR (VDD 4.01%, VSS 3.22%), record
+     - 
+   * - `signoff_first <signoff_first.rst>`_, commit 054410c, make signoff
+     - sign-off
+     - +47.7
+     - 0
+     - +7.0 (FF)
+     - 0
+     - SIGNOFF PASS; IR 2.55% and 2.64%
+     - 53.5% at first placement

@@ -31,6 +31,7 @@ proc draw {groups} {
     if {[info exists ::env(ROUTED)]} {
         gui::set_display_controls "Nets/Signal" visible true
         gui::set_display_controls "Nets/Clock" visible true
+        gui::set_display_controls "Shape Types/Routing/*" visible true
     }
     foreach {group patterns} $groups {
         foreach pattern $patterns {

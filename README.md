@@ -8,7 +8,11 @@ AHB-Lite fabric clock `hclk` at 400 MHz. The macro holds nine SRAMs (two ping-po
 `fakeram7_256x32` for the residual tones and one `fakeram7_128x64` for the delay profiles) and six correlator
 lanes. The modem places four copies, one per receive antenna.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
+
+The picture shows the routed layout, the L with its notch in the north-east, with the signal and clock wires
+drawn over the registers of each unit in its colour. The two rows of four residual SRAMs lie above the notch's
+inner corner and in the south arm, and the profile SRAM in the north-west corner.
 
 The specification, the interface description (ports and registers) and the design review table are in `doc/`.
 Run records are in `runs/`, named by run below. Which tool runs each step, and their versions, is described in
@@ -16,50 +20,77 @@ Run records are in `runs/`, named by run below. Which tool runs each step, and t
 
 ## Targets and results
 
-The figures come from commit 843f30a: the CI run (`make ci` from a clean clone) and `make place` on that
-commit, and the clock-tree stage of commit 9bcdebc run on that placement, recorded in `runs/`. Figures at placement use ideal clocks and placement wire estimates, so they are
-not sign-off figures, and every figure that involves the SRAMs rests on their abstract views and is an
-estimate.
+The figures come from `make signoff RECORD=1` on commit 054410c (run `signoff_first`), which rebuilt every stage
+from the RTL to the GDS and ran the whole sign-off in both modes at SS, TT and FF on extracted parasitics, and
+from the project's own checks in the same run. Every figure that involves the SRAMs rests on their abstract
+views (typical timing only, power an estimate) and is an estimate.
 
 | Target (requirements) | Result | Record |
 |---|---|---|
-| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | placed: WNS +18.7 ps, TNS 0 (placement goal -51 ps); after the clock tree and repair: +23.6 ps; not routed | runs `placement_regions`, `clock_tree` |
-| Hold at SS and FF, 10 ps uncertainty | placed: SS +5.5 ps, FF -15.0 ps on SRAM inputs; after the clock tree and 1,504 hold cells: SS +19.4 ps, FF +4.7 ps; not routed | runs `placement_regions`, `clock_tree` |
-| Clock-pin slew at most 60 ps (sign-off, ASAP7) | 44.2 ps worst at SS after the tree, with placement wire estimates; TT not measured | run `clock_tree` |
-| Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; the early sign-off run passes sdc, constrained and exceptions | CI |
-| SLVT at most 25% of cells | 6.5% of logic cells | CI, floorplan check |
-| Starting utilization 53% | 53.5% of the L (scan netlist, taps and SRAMs at first placement; the L was sized to 53.0% before the last RTL changes) | CI, floorplan check |
-| About 50,000 cells, L of 6, 8 or 12 | L = 6, nearest 50,000 at the first synthesis (55,444 against 61,413 at 8 and 73,310 at 12); 55,969 cells now | run `synthesis_lanes` |
-| Accumulator loop in one cycle | RTL assertion, holds in every bench run | CI, bench |
-| Residual read to write-back at most 8 cycles | exactly 5 cycles, RTL assertion | CI, bench |
-| Four neighbors within 4 ((24/L + 1) 816 + 64) cycles | 16,476 cycles against 16,576 at L = 6 (`FIGURE four_neighbor_cycles`) | CI, bench run `workload` |
-| Static IR drop at most 3% per rail | not run (no routed layout) | |
-| Bit-exact against the reference model | every report, profile word read and residual summary in the 12 bench runs | CI, bench |
+| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met: WNS +47.7 ps at SS (TT +195.3 ps, FF +252.9 ps); scan shift at 100 MHz +708.4 ps; estimate on SRAM paths | run `signoff_first` |
+| Hold at SS and FF, 10 ps uncertainty | met: SS +21.0 ps, TT +11.5 ps, FF +7.0 ps, in both modes; estimate on SRAM paths | run `signoff_first` |
+| Clock-pin slew at most 60 ps at TT (sign-off, ASAP7) | 24.1 ps at TT; 43.7 ps at SS in the flow's report | runs `signoff_first`, `first_route` |
+| Port registers within 30 ps of the mean clock arrival | 9.1 ps at SS, 6.9 ps at TT, 5.5 ps at FF (`clk`); under 3.5 ps (`hclk`) | run `signoff_first` |
+| Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; sdc, constrained and exceptions pass | run `signoff_first` |
+| SLVT at most 25% of cells | 6.5% of logic cells at first placement, 7.9% of the 61,632 routed cells | floorplan check, run `signoff_first` |
+| Starting utilization 53%, outline fixed at RTL freeze | 53.5% of the L at the first placement of the scan netlist; frozen below | floorplan check |
+| Signals on M1 to M7, M8 and M9 for power | signals and clocks on M2 to M7; M7 also has supply straps, 5% of its tracks | routing check, run `first_route` |
+| About 50,000 cells, L of 6, 8 or 12 | L = 6 (55,444 cells at the first synthesis against 61,413 at 8 and 73,310 at 12); 55,862 logic cells from synthesis, 61,632 placed cells after the tree and repair | runs `synthesis_lanes`, `signoff_first` |
+| Accumulator loop in one cycle | RTL assertion, holds in every bench run | bench |
+| Residual read to write-back at most 8 cycles | exactly 5 cycles, RTL assertion | bench |
+| Four neighbors within 4 ((24/L + 1) 816 + 64) cycles | 16,476 cycles against 16,576 at L = 6 (margin 100) | bench run `workload` |
+| Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.55%, VSS 2.64%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `signoff_first` |
+| Power (no target) | 57.4 mW at TT on the workload, 38.5 mW of it in the SRAMs; estimate | run `signoff_first` |
+| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on 58 of 289 windows, lvs clean, no router marker | run `signoff_first` |
+| Bit-exact against the reference model | every report, profile word read and residual summary in the 12 bench runs; gate-level runs of the final netlist pass | bench, gatesim |
 
 ## Status
+
+The design is signed off at its targets for this pass: `make signoff` gives SIGNOFF PASS, and the scan shift,
+reset, floorplan and equivalence checks pass on the routed netlist. `signoff/pending` is empty.
 
 Closed:
 
 - The specification, the interface description, the design review table (R1 to R20), the reference model and
   the full-size RTL: six lanes and nine SRAMs.
-- A self-checking testbench of 12 runs, written from the specification, passes; coverage passes, and the
-  default mutant draw catches 28 of 30 and 18 of 20 (run `bench_mutants_coverage`).
-- Synthesis, the L floorplan, SRAM rows and pins, power grid, taps, scan swap, 16 chains stitched by location,
-  every unit fenced in its floorplan region during global placement, and detailed placement with setup met at
-  SS before the clock tree.
-- The placed netlist is proved equal to the RTL (run `equivalence`).
-- The floorplan and scan check, the scan shift simulation through all 16 chains and the four-state reset check
-  pass on the placed netlist, and each fails on its bad input.
+- A self-checking testbench of 12 runs, written from the specification, passes; coverage passes and runs in
+  CI; the default mutant draw catches 28 of 30 and 18 of 20 (run `bench_mutants_coverage`).
+- Synthesis, the L floorplan, SRAM rows and pins, the power grid, taps, scan swap, 16 chains stitched by
+  location, fenced global placement, detailed placement, clock trees for `clk` and `hclk` with a trunk into the
+  lanes, global and detailed routing on M2 to M7, repair on extracted parasitics, and the GDS.
+- The whole sign-off in both modes, and the project's own checks on the routed netlist.
 
-Open (each item of the sign-off is listed in `signoff/pending`):
+Open:
 
-- Routing, GDS, power, IR drop and the whole sign-off run. The clock trees are built and setup and hold are
-  repaired at both corners (`make cts`), but only with placement wire estimates. The design is not signed
-  off.
+- The hand-off views that the requirements list besides the GDS (LEF, Liberty for each corner, SPEF and the
+  final SDC) are not built by the Makefile yet.
 - A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar; the survivors left
   are register loads in cycles where the value is unused, argued from the RTL but not proved.
-- The first synthesis sized the L at 53.0%; the RTL changes since (the regeneration split and the equivalence
-  clean-up) put it at 53.5%. The outline is fixed at RTL freeze, which is not declared yet.
+- The drc check ran on 58 of the die's 289 windows, which the command draws; other windows are unchecked.
+- The command's rtl check rests 1,482 of 26,975 compare points on random simulation; the equivalence proofs
+  (synthesis netlist against the routed one, and the project's own of the routed netlist against the RTL) are
+  complete.
+- The command adds the budgeted 1.5 mW per SRAM to the power that each SRAM's Liberty already states (about
+  2.8 mW), so the IR drop counts about 4.3 mW an SRAM, more than the budget.
+- The router reports 72 markers between the tone pins and the notch of the die, which it treats as an
+  obstruction; the sign-off routing check, drc and lvs find nothing there (run `first_route`).
+- The flow's single-corner routed timing report reads setup 26 ps worse at SS than the sign-off command, and
+  the cause is not known (run `first_route`).
+
+There is one level, a flat macro, so flat timing across a hierarchy does not apply.
+
+## RTL freeze
+
+The RTL is frozen as of this pass. The pass called for no RTL change: no report, review or failing test asked for
+one. Later RTL changes need a reason from a report, a review or a failing test. The freeze fixes the outline:
+
+| Outline | Value |
+|---|---|
+| die polygon (um) | (0, 0), (163.08, 0), (163.08, 92.88), (97.848, 92.88), (97.848, 169.02), (0, 169.02) |
+| core polygon (um) | (1.08, 1.08), (162.0, 1.08), (162.0, 91.8), (96.768, 91.8), (96.768, 167.94), (1.08, 167.94) |
+| bounding box | 163.08 x 169.02 um (27,564 um2; the notch is 65.23 x 76.14 um) |
+| die area | 22,597 um2 |
+| utilization | 53.5% of the L (scan netlist with taps and SRAMs, 11,716 um2, at the first placement) |
 
 ## Building and testing
 
@@ -73,11 +104,18 @@ floorplan and scan check. A constraint that matches nothing stops the stage whos
 no net stops the grid stage, an unconstrained endpoint fails the early run, and an illegal macro fails the
 floorplan check. Then come the equivalence proof of the placed netlist against the RTL, the scan shift
 simulation and the four-state reset check. Each of the project's own checks also runs on a bad input, where it
-must fail. It takes about 12 minutes on 8 threads. `make place` adds the timing reports at SS and FF, and
-`make picture` draws `doc/layout.png`, and `make cts` builds the clock trees and repairs setup and hold at SS and
-FF. The flow stops there for now.
+must fail. It takes about 12 minutes on 8 threads.
 
-Tools the project needs: the `signoff` command, Verilator, OpenROAD, Yosys, KLayout, Python 3 with NumPy (only
-to regenerate the constant tables), GNU make, and the synthesis, place-and-route, simulation and equivalence
-tools described in `tools/`. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
-`build/` holds every result and is rebuilt from the committed files.
+    make signoff
+
+rebuilds every stage from the RTL to the GDS (`build/final/cli_rsrp.gds`, from `build/place/13_eco.def`), runs
+`signoff run signoff/cli_rsrp.toml` in full, and then the floorplan, scan shift, reset and equivalence checks on
+the routed netlist. It fails if any part fails, and takes about 25 minutes. `RECORD=1` renews
+`runs/signoff.csv`. Single stages: `make place`, `make cts`, `make route` (with routed timing reports at SS, TT
+and FF), `make gds`, `make feed-points` (regenerates `signoff/feed_points.toml` from the grid) and `make
+picture` (draws `doc/layout.png`).
+
+Tools the project needs: the `signoff` command, Verilator, OpenROAD, Yosys, KLayout with its Python module,
+Python 3 with NumPy (only to regenerate the constant tables), GNU make and bash, and the synthesis,
+place-and-route, simulation and equivalence tools described in `tools/`. The ASAP7 platform is read in place
+from `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is rebuilt from the committed files.
