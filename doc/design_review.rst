@@ -135,6 +135,22 @@ covers the fault.
      - Every entry carries the low 8 bits of the symbol count beside its two 28-bit sums. A profile is accepted
        only when all 24 counts agree.
      - profile
+   * - R21
+     - M8 straps over every fourth M6 strap, joined along the whole overlap by vias stacked through M7, leave
+       horizontal M7 bars up to 160.9 um long and V6 cuts 34 nm apart: 13 M7.W.2 and 5,528 V6.S.1-2-3 markers.
+     - serious
+     - Vertical M7 straps of 0.544 um under the M9 straps join M6 and M8 only where they cross, with cut pitches
+       of 0.34 by 0.08 um on V6 and 0.078 um on V7.
+     - drc in the sign-off run (runs ``first_route``, ``signoff_first``)
+   * - R22
+     - With M8 and M9 every 21.6 um and the modem's grid landing every 50 um, the static drop is 4.0% on VDD at
+       the profile SRAM and 3.2% on VSS, over the 3% limit.
+     - serious
+     - M8 and M9 every 10.8 um: 2.55% and 2.64%, and under 2.9% wherever the landing rows fall.
+     - ir in the sign-off run (run ``signoff_first``)
+
+R21 and R22 came from the first whole sign-off run on the routed layout, and the specification's floorplan
+section was changed to match.
 
 RTL assertions, active in every run:
 

@@ -282,7 +282,8 @@ the regenerate-subtract unit.
 
 The 53% is taken on the scan netlist at the first placement, before the clock tree and repair, because the scan
 swap adds 11 to 13% of cell area. No region of the floorplan may exceed about 65% cell density against the first
-synthesis's unit areas. The outline is fixed at RTL freeze.
+synthesis's unit areas. The outline is fixed at RTL freeze, which has been declared with this outline and the
+53.5% that the first placement of the scan netlist gave.
 
 Cycle budget
 ------------
