@@ -14,11 +14,8 @@ The first routes overflowed 1,190 tracks on 780 gcell edges, and the rip-up roun
 layer adjustment. The tightest area lies over the first SRAM of set 1, as in the trial of the clock-tree
 database (run ``global_route_trial``).
 
-.. code-block:: text
+The stage's own slack lines follow (router messages in ``tools/logs/first_route.txt``)::
 
-    [INFO GRT-9038] Overflow of the first routes: 1190 tracks on 780 gcell edges, 780 edges short of tracks.
-    [INFO GRT-9011] Tightest area (103.7, 51.3) (106.0, 53.6) um: 117% of what detailed routing can fill;
-    0.2% of the die is above 100%.
     routed SS setup 31.2 hold 1.0
     routed FF setup 237.6 hold -5.5
 
@@ -31,7 +28,7 @@ Detailed route
 
 Fill and decap cells go in first, so the router sees their metal. The detailed route ended with 72 markers,
 which the router itself places between the 36 tone pins on the notch wall and the die's notch, which it counts
-as an obstruction (``DRT-9950``, one end-of-line spacing and one short per pin). The sign-off command's own
+as an obstruction (one end-of-line spacing and one short per pin). The sign-off command's own
 routing check, which traces the same layout, passes with no marker, so these are not faults of the layout and
 no wire was changed for them. After the repair stage the signal wire is 404.6 mm long with 621,509 vias: 15% on
 M2, 28% on M3, 20% on M4, 18% on M5, 13% on M6 and 7% on M7.

@@ -23,19 +23,9 @@ Overflow
 The first routes overflowed 1,180 tracks on 738 gcell edges, and four rounds of rip-up cleared them. The
 route took 0.9 s of wall time.
 
-.. code-block:: text
-
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    M2              618941         75159           12.14%             0 /  0 /  0
-    M3              906909        194632           21.46%             0 /  0 /  0
-    M4              675834        147708           21.86%             0 /  0 /  0
-    M5              753616        123534           16.39%             0 /  0 /  0
-    M6              523818        106311           20.30%             0 /  0 /  0
-    M7              568668         58253           10.24%             0 /  0 /  0
-    Total          4047786        705597           17.43%             0 /  0 /  0
-
-    [INFO GRT-9011] Tightest area (102.6, 52.4) (104.9, 54.7) um: 118% of what detailed routing can fill;
-    0.2% of the die is above 100%.
+The router's layer table (excerpt in ``tools/logs/global_route_trial.txt``) shows no overflow on any layer,
+with at most 21.9% of a layer's resource in use (M4), and it names its tightest area at (102.6, 52.4) to
+(104.9, 54.7) um, 118% of what detailed routing can fill, with 0.2% of the die above 100%.
 
 Overflow is zero on every layer, so no change was needed to reach a clean route. As a check of margin we
 routed once more with the platform's stock adjustment of 0.25 on M2 to M7 (``GRT_ADJUST="M2-M7 0.25"``, the
@@ -45,14 +35,11 @@ Wire length rose by 542 um (0.1%) and the slack figures moved by under 2 ps (see
 Hot spots
 ---------
 
-The router names its tightest area, and ``check_routability`` (the same route without timing) gives a second
+The router names its tightest area, and its routability check (the same route without timing) gives a second
 one. Both lie over the first SRAM of set 1 (x 100.5 to 108.9 um), where only M5 to M7 are free. These are
 probably routes that cross the SRAM toward the pair channel on its pin side. The nets there were not traced.
 
-.. code-block:: text
-
-    [INFO GRT-9041] The design will route. The tightest area, (100.3, 86.6) (102.6, 88.9) um, asks for 133%
-    of what detailed routing fills with ease; 0% of the die asks for over 100%, ...
+Its routability check named (100.3, 86.6) to (102.6, 88.9) um at 133%, with no part of the die over 100%.
 
 For the areas that the floorplan names we counted the route guides of every gcell (0.57 um) on each layer,
 scaled each layer's count to the router's demand above, and divided by the layer's tracks (zero on M2 to M4
