@@ -104,7 +104,9 @@ Caveats
   derate of a typical-only view) and their power is an estimate. The command adds the budgeted 1.5 mW per SRAM
   to the power that the SRAM's Liberty already states (about 2.8 mW), so each SRAM counts as about 4.3 mW, more
   than the budget.
-- drc ran on 58 of 289 windows; the windows of another ``--seed`` were not checked.
+- drc runs on 58 of the 289 windows of 10 um that a seed draws. After the run, ``--only drc`` with seeds 2, 3,
+  4 and 5 on the same GDS also passed (28,032, 31,044, 27,926 and 28,748 markers in the rules that stock blocks
+  break). The windows of the five draws overlap, and how many of the 289 they cover together was not counted.
 - The rtl check rests 1,482 of 26,975 compare points on random simulation. The equivalence of files.synth with
   the routed netlist (equiv) and the project's own proof of the routed netlist against the RTL are full proofs.
 - The command's ``die_area_um2`` and ``core_area_um2`` are those of the bounding boxes (27,564 and 26,851 um2).

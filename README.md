@@ -66,7 +66,8 @@ Open:
   final SDC) are not built by the Makefile yet.
 - A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar; the survivors left
   are register loads in cycles where the value is unused, argued from the RTL but not proved.
-- The drc check ran on 58 of the die's 289 windows, which the command draws; other windows are unchecked.
+- The drc check runs on 58 of the die's 289 windows a draw. Five draws (the default and seeds 2 to 5) passed;
+  how many windows they cover together was not counted (run `signoff_first`).
 - The command's rtl check rests 1,482 of 26,975 compare points on random simulation; the equivalence proofs
   (synthesis netlist against the routed one, and the project's own of the routed netlist against the RTL) are
   complete.
