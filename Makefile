@@ -12,7 +12,7 @@ SYNTH := $(BUILD)/synth
 PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route gds signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
+.PHONY: synth floorplan place cts route gds views check-views check-views-bad signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
     picture FORCE
 .DELETE_ON_ERROR:
 
@@ -106,6 +106,48 @@ $(FINAL)/cli_rsrp.gds: $(PLACE)/13_eco.odb scripts/def_to_gds.py
 
 gds: $(FINAL)/cli_rsrp.gds
 
+# HAND-OFF VIEWS
+# A timing model and the SPEF for each corner, each in a session of its own, from the routed database. The SS
+# session also writes the abstract, the netlist without fill, decap and tap cells, and the constraints of both
+# modes.
+VIEWS := $(BUILD)/views
+VIEW_INPUTS := $(PLACE)/13_eco.odb flow/setup.tcl flow/write_views.tcl constraints/func.sdc constraints/shift.sdc
+
+$(VIEWS)/cli_rsrp_%.lib $(VIEWS)/cli_rsrp_%.spef: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS)
+	$(call report_layout,$(VIEWS),$(PLACE)/13_eco.odb,write_views,$(shell echo $* | tr a-z A-Z))
+
+$(VIEWS)/cli_rsrp.lef $(VIEWS)/cli_rsrp.v $(VIEWS)/cli_rsrp.sdc $(VIEWS)/cli_rsrp_shift.sdc: $(VIEWS)/cli_rsrp_ss.lib ;
+
+views: $(foreach corner,ss tt ff,$(VIEWS)/cli_rsrp_$(corner).lib $(VIEWS)/cli_rsrp_$(corner).spef) \
+    $(VIEWS)/cli_rsrp.lef $(VIEWS)/cli_rsrp.v $(VIEWS)/cli_rsrp.sdc $(VIEWS)/cli_rsrp_shift.sdc $(FINAL)/cli_rsrp.gds
+
+# VIEW CHECK
+# Each corner's model and the abstract, read back alone, against flat timing of the final netlist on the
+# same SPEF and against the routed DEF, and a model without one of its pins, on which the check must fail.
+$(CHECKS)/views_flat_%.tsv: $(VIEWS)/cli_rsrp_%.spef $(VIEWS)/cli_rsrp.v constraints/func.sdc scripts/check_views.tcl
+	@mkdir -p $(CHECKS)
+	FLAT=1 CORNER=$(shell echo $* | tr a-z A-Z) VIEWS=$(VIEWS) TABLE=$@ $(PIN) sta -threads $(THREADS) -no_splash -exit \
+	    scripts/check_views.tcl > $(CHECKS)/views_flat_$*.log 2>&1 || { tail -20 $(CHECKS)/views_flat_$*.log; exit 1; }
+
+check-views: views $(foreach corner,ss tt ff,$(CHECKS)/views_flat_$(corner).tsv)
+	status=0; \
+	for corner in SS TT FF; do \
+	    table=$(CHECKS)/views_flat_$$(echo $$corner | tr A-Z a-z).tsv; \
+	    CORNER=$$corner VIEWS=$(VIEWS) TABLE=$$table DEF=$(PLACE)/13_eco.def CHECK_DIR=$(CHECKS) openroad -no_splash -exit \
+	        scripts/check_views.tcl > $(CHECKS)/views_$$corner.txt 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/views_$$corner.txt | sed "s/^/$$corner /"; \
+	    grep -q '^PASS model_timing' $(CHECKS)/views_$$corner.txt || status=1; \
+	done; \
+	test $$status -eq 0
+
+check-views-bad: views $(CHECKS)/views_flat_ss.tsv
+	@mkdir -p $(CHECKS)/views_bad
+	CORNER=SS VIEWS=$(VIEWS) TABLE=$(CHECKS)/views_flat_ss.tsv DEF=$(PLACE)/13_eco.def CHECK_DIR=$(CHECKS)/views_bad \
+	    DAMAGE=tests/cases/views_bad.tcl openroad -no_splash -exit scripts/check_views.tcl > $(CHECKS)/views_bad.txt 2>&1 || true
+	@grep -E '^FAIL' $(CHECKS)/views_bad.txt
+	@grep -q '^FAIL model_pins: .*tone_data\[7\]' $(CHECKS)/views_bad.txt
+
 # FEED POINTS
 # Where the modem's grid lands on the M9 straps, for the IR drop. The committed copy is generated from the
 # routed DEF by make feed-points, and sign-off stops if it no longer matches the grid.
@@ -121,7 +163,7 @@ check-feed-points: $(BUILD)/feed_points.toml
 
 # SIGN-OFF
 # Every stage from the RTL to the GDS, the whole sign-off run in both modes at SS, TT and FF, then the
-# project's own checks on the routed netlist. The own checks run whatever the verdict, and make fails if any
+# project's own checks on the routed netlist and the hand-off views. The own checks run whatever the verdict, and make fails if any
 # part failed. RECORD=1 renews runs/signoff.csv.
 signoff: gds route check-feed-points
 	@mkdir -p $(CHECKS)
@@ -132,6 +174,7 @@ signoff: gds route check-feed-points
 	$(MAKE) check-floorplan check-floorplan-bad || status=1; \
 	$(MAKE) check-scan check-reset NETLIST_STAGE=13_eco || status=1; \
 	$(MAKE) $(BUILD)/equivalence_routed/pass || status=1; \
+	$(MAKE) check-views check-views-bad || status=1; \
 	test $$status -eq 0
 
 # CHECKS

@@ -25,7 +25,10 @@ if {![info exists scan_timed]} {
 }
 
 # BOUNDARY
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A timing model is written without the driving cell, which it would add to every arc.
+if {![info exists timing_model]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
