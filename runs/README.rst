@@ -148,3 +148,11 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - SIGNOFF PASS; IR 2.55% and 2.64%
      - 53.5% at first placement
+   * - `handoff_views <handoff_views.rst>`_, commit e8c095c, make signoff
+     - sign-off and hand-off views
+     - +47.7
+     - 0
+     - +7.0 (FF)
+     - 0
+     - SIGNOFF PASS; models within 0.23 ps optimistic of flat timing
+     - 

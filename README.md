@@ -20,7 +20,8 @@ Run records are in `runs/`, named by run below. Which tool runs each step, and t
 
 ## Targets and results
 
-The figures come from `make signoff RECORD=1` on commit 054410c (run `signoff_first`), which rebuilt every stage
+The figures come from `make signoff RECORD=1` on commit 054410c (run `signoff_first`), repeated with the same
+figures on commit e8c095c (run `handoff_views`), which rebuilt every stage
 from the RTL to the GDS and ran the whole sign-off in both modes at SS, TT and FF on extracted parasitics, and
 from the project's own checks in the same run. Every figure that involves the SRAMs rests on their abstract
 views (typical timing only, power an estimate) and is an estimate.
@@ -42,6 +43,7 @@ views (typical timing only, power an estimate) and is an estimate.
 | Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.55%, VSS 2.64%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `signoff_first` |
 | Power (no target) | 57.4 mW at TT on the workload, 38.5 mW of it in the SRAMs; estimate | run `signoff_first` |
 | DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on 58 of 289 windows, lvs clean, no router marker | run `signoff_first` |
+| Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`; each model within 0.23 ps optimistic and 20.6 ps pessimistic of flat timing; the LEF keeps the bounding box | run `handoff_views` |
 | Bit-exact against the reference model | every report, profile word read and residual summary in the 12 bench runs; gate-level runs of the final netlist pass | bench, gatesim |
 
 ## Status
@@ -57,13 +59,17 @@ Closed:
   CI; the default mutant draw catches 28 of 30 and 18 of 20 (run `bench_mutants_coverage`).
 - Synthesis, the L floorplan, SRAM rows and pins, the power grid, taps, scan swap, 16 chains stitched by
   location, fenced global placement, detailed placement, clock trees for `clk` and `hclk` with a trunk into the
-  lanes, global and detailed routing on M2 to M7, repair on extracted parasitics, and the GDS.
+  lanes, global and detailed routing on M2 to M7, repair on extracted parasitics, the GDS, and the hand-off
+  views (abstract, timing model and SPEF for each corner, netlist and constraints), checked against flat
+  timing (`make check-views`).
 - The whole sign-off in both modes, and the project's own checks on the routed netlist.
 
 Open:
 
-- The hand-off views that the requirements list besides the GDS (LEF, Liberty for each corner, SPEF and the
-  final SDC) are not built by the Makefile yet.
+- The abstract LEF (`make views`) keeps the bounding box of the L and blocks every layer over the notch too,
+  because the abstract writer draws no L outline and the kit's technology LEF has no OVERLAP layer. The
+  timing models lose the 1 ns bound on `rst_n` and `hresetn`, which become plain setup checks, and their delay
+  arcs carry no on-chip variation.
 - A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar; the survivors left
   are register loads in cycles where the value is unused, argued from the RTL but not proved.
 - The drc check runs on 58 of the die's 289 windows a draw. Five draws (the default and seeds 2 to 5) passed;
@@ -75,8 +81,9 @@ Open:
   2.8 mW), so the IR drop counts about 4.3 mW an SRAM, more than the budget.
 - The router reports 72 markers between the tone pins and the notch of the die, which it treats as an
   obstruction; the sign-off routing check, drc and lvs find nothing there (run `first_route`).
-- The flow's single-corner routed timing report reads setup 26 ps worse at SS than the sign-off command, and
-  the cause is not known (run `first_route`).
+- The flow's routed timing report reads setup 26 ps worse at SS than the sign-off command. On the same
+  netlist, SPEF and constraints OpenROAD's timer reads the sign-off figure; the router's own timer gives two
+  cells of the worst path (OA33x2, AO32x1) 4 to 5 ps more delay each. Which is right was not settled.
 
 There is one level, a flat macro, so flat timing across a hierarchy does not apply.
 
@@ -115,6 +122,16 @@ the routed netlist. It fails if any part fails, and takes about 25 minutes. `REC
 `runs/signoff.csv`. Single stages: `make place`, `make cts`, `make route` (with routed timing reports at SS, TT
 and FF), `make gds`, `make feed-points` (regenerates `signoff/feed_points.toml` from the grid) and `make
 picture` (draws `doc/layout.png`).
+
+`make views` writes the hand-off views into `build/views/` from the routed database and builds the GDS. Each
+corner (SS, TT and FF) gets a timing model (`cli_rsrp_ss.lib` and so on) and its extracted SPEF, written in a
+session of its own. The SS session also writes the abstract `cli_rsrp.lef`, the netlist `cli_rsrp.v` without
+fill, decap and tap cells, and the constraints of both modes as read at SS (`cli_rsrp.sdc`,
+`cli_rsrp_shift.sdc`). The models are written in functional mode without the inputs' driving cell. Their delay
+arcs carry no on-chip variation, so the top must apply its own derate to them, while their setup and hold
+checks already include it. `make check-views` reads each model and the abstract back alone and compares them
+with flat timing of the final netlist on the same SPEF and with the routed DEF, and `make check-views-bad` runs
+the same check on a model with one pin removed, which must fail.
 
 Tools the project needs: the `signoff` command, Verilator, OpenROAD, Yosys, KLayout with its Python module,
 Python 3 with NumPy (only to regenerate the constant tables), GNU make and bash, and the synthesis,
