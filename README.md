@@ -53,7 +53,7 @@ reset, floorplan and equivalence checks pass on the routed netlist. `signoff/pen
 
 Closed:
 
-- The specification, the interface description, the design review table (R1 to R20), the reference model and
+- The specification, the interface description, the design review table (R1 to R22), the reference model and
   the full-size RTL: six lanes and nine SRAMs.
 - A self-checking testbench of 12 runs, written from the specification, passes; coverage passes and runs in
   CI; the default mutant draw catches 28 of 30 and 18 of 20 (run `bench_mutants_coverage`).
