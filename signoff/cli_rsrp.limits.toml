@@ -72,3 +72,11 @@ max = 12
 figure = "four_neighbor_margin_cycles"
 value = "4 * ((24 / bench_lanes + 1) * 816 + 64) - bench_four_neighbor_cycles"
 min = 0
+
+# OUTLINE
+# Frozen at RTL freeze: the L that gives 53% starting utilization to the scan netlist at its first placement.
+# The figure is the bounding box of the L, which is what the command measures.
+[[goal]]
+figure = "die_area_um2"
+min = 27750
+max = 27900
