@@ -178,8 +178,8 @@ signoff: gds route check-feed-points
 	test $$status -eq 0
 
 # CHECKS
-# The floorplan and scan check, on the first legal placement after stitching and on a damaged copy of it,
-# which must fail.
+# The floorplan and scan check, on the first legal placement after stitching, and on two damaged copies of
+# it, which must fail: one with a macro, a pin and a chain out of place, one on the outline before freeze.
 check-floorplan: $(PLACE)/9_placed.odb
 	@mkdir -p $(CHECKS)
 	DEF=$(PLACE)/9_placed.def SCAN_DEF=$(PLACE)/6_scan.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan.txt | \
@@ -192,6 +192,11 @@ check-floorplan-bad: $(PLACE)/9_placed.odb
 	    > $(CHECKS)/floorplan_bad.txt 2>&1 || true
 	@grep -E '^FAIL' $(CHECKS)/floorplan_bad.txt
 	@grep -q '^FAIL' $(CHECKS)/floorplan_bad.txt
+	sed -f tests/cases/floorplan_outline_bad.sed $(PLACE)/9_placed.def > $(CHECKS)/floorplan_outline_bad.def
+	DEF=$(CHECKS)/floorplan_outline_bad.def SCAN_DEF=$(PLACE)/6_scan.def openroad -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(CHECKS)/floorplan_outline_bad.txt 2>&1 || true
+	@grep -E '^FAIL (outline|utilization)' $(CHECKS)/floorplan_outline_bad.txt
+	@grep -q '^FAIL utilization' $(CHECKS)/floorplan_outline_bad.txt
 
 # SCAN SHIFT AND RESET
 # Shift through every chain of a netlist, and four-state reset on it: the placed one in CI, the routed one at

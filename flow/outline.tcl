@@ -3,8 +3,8 @@
 # site and row grid, counted from the die's origin.
 set site_width 0.054
 set row_height 0.27
-set die_width [expr {3020 * $site_width}]
-set die_height [expr {626 * $row_height}]
+set die_width [expr {3029 * $site_width}]
+set die_height [expr {630 * $row_height}]
 set notch_x [expr {round(0.6 * $die_width / $site_width) * $site_width}]
 set notch_y [expr {round(0.55 * $die_height / $row_height) * $row_height}]
 set margin_x [expr {20 * $site_width}]

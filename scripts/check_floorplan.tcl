@@ -62,11 +62,51 @@ foreach inst $macros {
     set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
+# OUTLINE
+# The die polygon as placed, against the frozen L of the outline script: the notch 40% of the width by 45% of
+# the height, every corner on the site and row grid, and the bounding box within the outline goal.
+set polygon [[$block getDieAreaPolygon] getPoints]
+set corners {}
+for {set index 0} {$index < [$polygon size]} {incr index} {
+    set point [$polygon get $index]
+    lappend corners [list [microns [$point getX]] [microns [$point getY]]]
+}
+set xs [lsort -real -unique [lmap corner $corners {lindex $corner 0}]]
+set ys [lsort -real -unique [lmap corner $corners {lindex $corner 1}]]
+lassign $xs placed_left placed_notch_x placed_width
+lassign $ys placed_bottom placed_notch_y placed_height
+set frozen [lsort [list {0 0} [list $die_width 0] [list $die_width $notch_y] [list $notch_x $notch_y] \
+                       [list $notch_x $die_height] [list 0 $die_height]]]
+set matches [expr {[llength [lsort -unique $corners]] == 6 && [llength $xs] == 3 && [llength $ys] == 3}]
+foreach corner [lsort -unique $corners] wanted $frozen {
+    if {![near [lindex $corner 0] [lindex $wanted 0] 0.0005] || ![near [lindex $corner 1] [lindex $wanted 1] 0.0005]} {
+        set matches 0
+    }
+}
+set on_grid 1
+foreach value [concat $xs $ys] step [list $site_width $site_width $site_width $row_height $row_height $row_height] {
+    if {abs($value / $step - round($value / $step)) > 1e-3} {
+        set on_grid 0
+    }
+}
+set notch_width [expr {$placed_width - $placed_notch_x}]
+set notch_height [expr {$placed_height - $placed_notch_y}]
+set bounding_box [expr {$placed_width * $placed_height}]
+result outline [expr {$matches && $on_grid && abs($notch_width / $placed_width - 0.40) < 0.002
+                      && abs($notch_height / $placed_height - 0.45) < 0.002
+                      && $bounding_box >= 27750 && $bounding_box <= 27900}] \
+    [format "L of %.3f x %.3f um (bounding box %.0f um2, goal 27750 to 27900), notch %.3f x %.3f um (%.2f%% x %.2f%%), %s" \
+         $placed_width $placed_height $bounding_box $notch_width $notch_height \
+         [expr {100 * $notch_width / $placed_width}] [expr {100 * $notch_height / $placed_height}] \
+         [expr {$matches ? "equal to the frozen outline" : "not the frozen outline"}]]
+
 # UTILIZATION OVER THE L
-# Taken on the scan netlist as it enters placement (cells, taps and SRAMs), before any repair, and shown
-# beside the placed figure.
-set core_area [expr {($core_right - $core_left) * ($core_notch_y - $core_bottom)
-                     + ($core_notch_x - $core_left) * ($core_top - $core_notch_y)}]
+# Taken on the scan netlist as it enters placement (cells, taps and SRAMs), before any repair, over the core of
+# the placed polygon, and shown beside the placed figure.
+set margin_x [expr {$core_left}]
+set margin_y [expr {$core_bottom}]
+set core_area [expr {($placed_width - 2 * $margin_x) * ($placed_notch_y - 2 * $margin_y)
+                     + ($placed_notch_x - 2 * $margin_x) * ($placed_height - $placed_notch_y)}]
 set scan_area 0.0
 set scan_def [open $::env(SCAN_DEF)]
 set inside 0
@@ -85,9 +125,9 @@ set utilization [expr {$scan_area / $core_area}]
 puts [format "placed: cells %d (%.0f um2), SRAMs %d (%.0f um2), %.1f%% of the L; core %.0f um2 over the L" \
           [llength $cells] $cell_area [llength $macros] $macro_area \
           [expr {100 * ($cell_area + $macro_area) / $core_area}] $core_area]
-result utilization [expr {$utilization >= 0.50 && $utilization <= 0.56}] \
-    [format "scan netlist with taps and SRAMs %.0f um2, %.1f%% of the L (target 53%%, 50 to 56%% accepted)" \
-         $scan_area [expr {100 * $utilization}]]
+result utilization [expr {abs($utilization - 0.53) <= 0.003}] \
+    [format "scan netlist with taps and SRAMs %.0f um2 over %.0f um2, %.2f%% of the L (target 53%% within 0.3 of a point)" \
+         $scan_area $core_area [expr {100 * $utilization}]]
 
 set slvt_share [expr {double($slvt_count) / max($logic_count, 1)}]
 result slvt_share [expr {$slvt_share <= 0.25}] [format "%d of %d logic cells, %.1f%% (at most 25%%)" \
