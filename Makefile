@@ -217,9 +217,15 @@ check-reset: $(PLACE)/$(NETLIST_STAGE).odb
 	    > $(CHECKS)/reset_bad.txt 2>&1
 	grep 'reset xcheck: FAIL (.*ahb_hrdata unknown' $(CHECKS)/reset_bad.txt
 
-# LAYOUT PICTURE
-picture: $(PLACE)/13_eco.odb
-	DEF=$(PLACE)/13_eco.def ROUTED=1 IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+# LAYOUT PICTURES
+# The README's floorplan, cells coloured by unit with the SRAMs, the notch and the pin sides marked, and the
+# routed layout with its wires for the run records.
+picture: $(PLACE)/13_eco.odb scripts/floorplan_cells.tcl scripts/floorplan_picture.py
+	DEF=$(PLACE)/13_eco.def TABLE=$(PLACE)/floorplan_cells.tsv openroad -no_splash -exit scripts/floorplan_cells.tcl \
+	    > $(PLACE)/floorplan_cells.log 2>&1 || { tail -20 $(PLACE)/floorplan_cells.log; exit 1; }
+	python3 scripts/floorplan_picture.py --table $(PLACE)/floorplan_cells.tsv --def-file $(PLACE)/13_eco.def \
+	    --image doc/layout.png
+	DEF=$(PLACE)/13_eco.def ROUTED=1 IMAGE=runs/layout_routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
 	    scripts/layout_picture.tcl > $(PLACE)/picture.log 2>&1 || { tail -20 $(PLACE)/picture.log; exit 1; }
 
 # CONTINUOUS INTEGRATION
