@@ -1,6 +1,3 @@
-# Writes every placed cell with the unit it belongs to, for the floorplan picture. Registers and clock gates
-# keep their unit's name; a logic cell takes the unit of the first register that it feeds, found by walking
-# back from the registers' inputs. Clock tree and repair cells feeding only clock pins are left as "clock".
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
              fakeram7_256x32.lef fakeram7_128x64.lef} {
@@ -11,6 +8,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SEEDS
+# Only registers, clock gates and SRAMs keep their unit's name in the flat netlist. Each logic cell takes the
+# unit of the first of them that it feeds, found by walking back from their inputs.
 set unit [dict create]
 set queue {}
 foreach inst [$block getInsts] {

@@ -1,5 +1,3 @@
-"""Draws the floorplan picture from the table of scripts/floorplan_cells.tcl: cells coloured by unit, the SRAMs
-and the notch outlined, and the pin sides marked. Signal wires are left out."""
 import argparse
 import collections
 
