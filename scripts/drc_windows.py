@@ -1,0 +1,60 @@
+import argparse
+import glob
+import math
+import os
+
+import klayout.db as db
+
+# The deck runs on windows of a square grid over the die's bounding box. Each window's clip carries the whole
+# die's boundary, and whole cells, so a window is told by the middle of its cells.
+parser = argparse.ArgumentParser()
+parser.add_argument("--grid", type=int, default=17)
+parser.add_argument("--layer", default="98/0")
+parser.add_argument("folders", nargs="+")
+args = parser.parse_args()
+
+layer_number, datatype = (int(value) for value in args.layer.split("/"))
+covered = {}
+die = None
+for folder in args.folders:
+    clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+    if not clips:
+        raise SystemExit(f"no windows in {folder}")
+    for clip in clips:
+        layout = db.Layout()
+        layout.read(clip)
+        top = layout.top_cell()
+        outline = db.Region(top.begin_shapes_rec(layout.layer(235, 0)))
+        boundary = outline.bbox().to_dtype(layout.dbu)
+        if die is None:
+            die = boundary
+            die_outline = db.Region(list(outline.each()))
+            die_dbu = layout.dbu
+        elif die != boundary:
+            raise SystemExit(f"{clip}: die {boundary} differs from {die}")
+        cells = db.Region(top.begin_shapes_rec(layout.layer(layer_number, datatype)))
+        if cells.is_empty():
+            raise SystemExit(f"{clip}: no shape on {args.layer}")
+        box = cells.bbox().to_dtype(layout.dbu)
+        column = math.floor(box.center().x / (die.width() / args.grid))
+        row = math.floor(box.center().y / (die.height() / args.grid))
+        covered.setdefault((column, row), []).append(folder)
+    print(f"{folder}: {len(clips)} windows")
+
+# A window belongs to the L unless it lies wholly in the notch.
+width = die.width() / args.grid
+height = die.height() / args.grid
+windows_of_l = set()
+for column in range(args.grid):
+    for row in range(args.grid):
+        window = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
+        if not (die_outline & db.Region(window.to_itype(die_dbu))).is_empty():
+            windows_of_l.add((column, row))
+outside = set(covered) - windows_of_l
+if outside:
+    raise SystemExit(f"windows outside the L: {sorted(outside)}")
+print(f"windows drawn together: {len(covered)} of the L's {len(windows_of_l)} ({100 * len(covered) / len(windows_of_l):.0f}%), "
+      f"{args.grid * args.grid} in the bounding box")
+for (column, row), folders in sorted(covered.items()):
+    if len(folders) > 1:
+        print(f"window ({column}, {row}) drawn {len(folders)} times")
