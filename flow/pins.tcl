@@ -3,7 +3,9 @@ source flow/outline.tcl
 
 # TONE STREAM
 # On the notch's east-facing wall, facing the FFT buffer, beside the ingress strip east of residual set 0.
-# M4 tracks lie 0.048 um apart from the die's edge; the pins take every 24th, and each reaches the wall.
+# The pins take every 24th M4 track, counted from the first at 0.012 um, and each reaches the wall.
+# The router counts the notch as wide M4 metal and marks a short and an end-of-line spacing at each pin.
+# The pins touch the wall all the same, since the FFT buffer's wires join them there (run tone_pins).
 set tone_ports {tone_valid tone_first tone_last tone_ready}
 for {set bit 31} {$bit >= 0} {incr bit -1} {
     lappend tone_ports "tone_data\[$bit\]"
