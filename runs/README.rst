@@ -156,3 +156,11 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - SIGNOFF PASS; models within 0.23 ps optimistic of flat timing
      - 
+   * - `tone_pins <tone_pins.rst>`_, outline of commit d0c4605, make route
+     - detailed route and repair on extracted wires
+     - +41.9
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 72 router markers, all where the tone pins touch the notch wall; sign-off routing 0
+     - 

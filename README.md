@@ -79,8 +79,9 @@ Open:
   complete.
 - The command adds the budgeted 1.5 mW per SRAM to the power that each SRAM's Liberty already states (about
   2.8 mW), so the IR drop counts about 4.3 mW an SRAM, more than the budget.
-- The router reports 72 markers between the tone pins and the notch of the die, which it treats as an
-  obstruction; the sign-off routing check, drc and lvs find nothing there (run `first_route`).
+- The router reports 72 markers where the tone pins touch the notch wall, since it counts the notch as wide
+  metal, and it marks every pin that touches the wall. The sign-off routing check finds nothing there on the
+  current outline (run `tone_pins`), and drc and lvs found nothing on the earlier one (run `first_route`).
 - The flow's routed timing report reads setup 26 ps worse at SS than the sign-off command. On the same
   netlist, SPEF and constraints OpenROAD's timer reads the sign-off figure; the router's own timer gives two
   cells of the worst path (OA33x2, AO32x1) 4 to 5 ps more delay each. Which is right was not settled.
