@@ -5,6 +5,16 @@ source flow/setup.tcl
 # ports are buffered after stitching.
 buffer_ports
 
+# Later repairs rebuffer a port net that has a long way to go, which leaves the port driving logic directly. The
+# nets between the ports and their buffers are kept as they are.
+set port_nets {}
+foreach port [get_ports * -filter "direction != inout"] {
+    if {[get_name $port] ni {clk hclk}} {
+        lappend port_nets [get_nets -of_objects $port]
+    }
+}
+set_dont_touch $port_nets
+
 # REPAIR
 # Slew, capacitance and fan-out again, now with the scan wiring, whose ends can run a long way to the ports.
 estimate_parasitics -placement
