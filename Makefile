@@ -109,22 +109,35 @@ gds: $(FINAL)/cli_rsrp.gds
 # HAND-OFF VIEWS
 # A timing model and the SPEF for each corner, each in a session of its own, from the routed database. The SS
 # session also writes the abstract, the netlist without fill, decap and tap cells, and the constraints of both
-# modes.
+# modes. The writers' models and abstract land in raw/, and scripts turn the resets into asynchronous pins
+# and cut the abstract's obstructions back to the L and away from the pins. The top's constraints for the
+# models ship beside them.
 VIEWS := $(BUILD)/views
 VIEW_INPUTS := $(PLACE)/13_eco.odb flow/setup.tcl flow/write_views.tcl constraints/func.sdc constraints/shift.sdc
 
-$(VIEWS)/cli_rsrp_%.lib $(VIEWS)/cli_rsrp_%.spef: $(VIEW_INPUTS)
+$(VIEWS)/cli_rsrp_%.lib $(VIEWS)/cli_rsrp_%.spef: $(VIEW_INPUTS) scripts/model_resets.py
 	@mkdir -p $(VIEWS)
 	$(call report_layout,$(VIEWS),$(PLACE)/13_eco.odb,write_views,$(shell echo $* | tr a-z A-Z))
+	python3 scripts/model_resets.py $(VIEWS)/raw/cli_rsrp_$*.lib $(VIEWS)/raw/cli_rsrp_$*_resets.tsv $(VIEWS)/cli_rsrp_$*.lib
 
-$(VIEWS)/cli_rsrp.lef $(VIEWS)/cli_rsrp.v $(VIEWS)/cli_rsrp.sdc $(VIEWS)/cli_rsrp_shift.sdc: $(VIEWS)/cli_rsrp_ss.lib ;
+$(VIEWS)/cli_rsrp.v $(VIEWS)/cli_rsrp.sdc $(VIEWS)/cli_rsrp_shift.sdc: $(VIEWS)/cli_rsrp_ss.lib ;
+
+$(VIEWS)/cli_rsrp.lef: $(VIEWS)/cli_rsrp_ss.lib scripts/abstract_outline.py
+	python3 scripts/abstract_outline.py --lef $(VIEWS)/raw/cli_rsrp.lef --def $(PLACE)/13_eco.def \
+	    --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --out $@
+
+$(VIEWS)/cli_rsrp_top.sdc: constraints/cli_rsrp_top.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 views: $(foreach corner,ss tt ff,$(VIEWS)/cli_rsrp_$(corner).lib $(VIEWS)/cli_rsrp_$(corner).spef) \
-    $(VIEWS)/cli_rsrp.lef $(VIEWS)/cli_rsrp.v $(VIEWS)/cli_rsrp.sdc $(VIEWS)/cli_rsrp_shift.sdc $(FINAL)/cli_rsrp.gds
+    $(VIEWS)/cli_rsrp.lef $(VIEWS)/cli_rsrp.v $(VIEWS)/cli_rsrp.sdc $(VIEWS)/cli_rsrp_shift.sdc $(VIEWS)/cli_rsrp_top.sdc \
+    $(FINAL)/cli_rsrp.gds
 
 # VIEW CHECK
-# Each corner's model and the abstract, read back alone, against flat timing of the final netlist on the
-# same SPEF and against the routed DEF, and a model without one of its pins, on which the check must fail.
+# Each corner's model with the top's constraints and the abstract, read back alone, against flat timing of the
+# final netlist on the same SPEF and against the routed DEF. Each damaged copy in tests/cases must fail for
+# the reason given beside it.
 $(CHECKS)/views_flat_%.tsv: $(VIEWS)/cli_rsrp_%.spef $(VIEWS)/cli_rsrp.v constraints/func.sdc scripts/check_views.tcl
 	@mkdir -p $(CHECKS)
 	FLAT=1 CORNER=$(shell echo $* | tr a-z A-Z) VIEWS=$(VIEWS) TABLE=$@ $(PIN) sta -threads $(THREADS) -no_splash -exit \
@@ -134,19 +147,31 @@ check-views: views $(foreach corner,ss tt ff,$(CHECKS)/views_flat_$(corner).tsv)
 	status=0; \
 	for corner in SS TT FF; do \
 	    table=$(CHECKS)/views_flat_$$(echo $$corner | tr A-Z a-z).tsv; \
-	    CORNER=$$corner VIEWS=$(VIEWS) TABLE=$$table DEF=$(PLACE)/13_eco.def CHECK_DIR=$(CHECKS) openroad -no_splash -exit \
-	        scripts/check_views.tcl > $(CHECKS)/views_$$corner.txt 2>&1 || status=1; \
+	    CORNER=$$corner VIEWS=$(VIEWS) TABLE=$$table DEF=$(PLACE)/13_eco.def CHECK_DIR=$(CHECKS) $(PIN) openroad \
+	        -threads $(THREADS) -no_splash -exit scripts/check_views.tcl > $(CHECKS)/views_$$corner.txt 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/views_$$corner.txt | sed "s/^/$$corner /"; \
 	    grep -q '^PASS model_timing' $(CHECKS)/views_$$corner.txt || status=1; \
 	done; \
 	test $$status -eq 0
 
+# $(call view_case,CASE,REASON): the SS check on the damaged copy that tests/cases/CASE.tcl makes, which must
+# fail with a line that matches REASON.
+view_case = mkdir -p $(CHECKS)/$(1); \
+	CORNER=SS VIEWS=$(VIEWS) TABLE=$(CHECKS)/views_flat_ss.tsv DEF=$(PLACE)/13_eco.def CHECK_DIR=$(CHECKS)/$(1) \
+	    DAMAGE=tests/cases/$(1).tcl $(PIN) openroad -threads $(THREADS) -no_splash -exit scripts/check_views.tcl \
+	    > $(CHECKS)/$(1).txt 2>&1 && { echo "$(1): the check passed"; exit 1; }; \
+	grep -E '^FAIL' $(CHECKS)/$(1).txt | sed "s/^/$(1) /"; \
+	grep -q -E '$(2)' $(CHECKS)/$(1).txt || { echo "$(1): no failure for its reason"; exit 1; }
+
 check-views-bad: views $(CHECKS)/views_flat_ss.tsv
-	@mkdir -p $(CHECKS)/views_bad
-	CORNER=SS VIEWS=$(VIEWS) TABLE=$(CHECKS)/views_flat_ss.tsv DEF=$(PLACE)/13_eco.def CHECK_DIR=$(CHECKS)/views_bad \
-	    DAMAGE=tests/cases/views_bad.tcl openroad -no_splash -exit scripts/check_views.tcl > $(CHECKS)/views_bad.txt 2>&1 || true
-	@grep -E '^FAIL' $(CHECKS)/views_bad.txt
-	@grep -q '^FAIL model_pins: .*tone_data\[7\]' $(CHECKS)/views_bad.txt
+	@$(call view_case,views_bad,^FAIL model_pins: .*tone_data\[7\])
+	@$(call view_case,views_bad_reset,^FAIL model_timing: .*(rst_n|hresetn) none (rise|fall) max \+)
+	@$(call view_case,views_bad_derate,^FAIL model_timing: .*optimistic by at most ([1-9][0-9]+|[2-9])\.)
+	@$(call view_case,views_bad_notch,^FAIL abstract_notch: .*M3)
+	@$(call view_case,views_bad_pin_missing,^FAIL abstract_pins: .*missing 1 .*rpt_data\[5\])
+	@$(call view_case,views_bad_pin_moved,^FAIL abstract_shapes: .*tone_data\[0\])
+	@$(call view_case,views_bad_supply,^FAIL abstract_supply: .*VSS missing)
+	@$(call view_case,views_bad_access,^FAIL abstract_access: ([0-9]+) of \1 pins)
 
 # FEED POINTS
 # Where the modem's grid lands on the M9 straps, for the IR drop. The committed copy is generated from the
