@@ -66,10 +66,9 @@ Closed:
 
 Open:
 
-- The abstract LEF (`make views`) keeps the bounding box of the L and blocks every layer over the notch too,
-  because the abstract writer draws no L outline and the kit's technology LEF has no OVERLAP layer. The
-  timing models lose the 1 ns bound on `rst_n` and `hresetn`, which become plain setup checks, and their delay
-  arcs carry no on-chip variation.
+- The abstract LEF (`make views`) keeps the notch free, but its `SIZE` is the bounding box of the L, because
+  the kit's technology LEF has no OVERLAP layer, so a top's placer sees the notch as taken. Pin access at a
+  top was tried on two tone pins only (run `handoff_views`).
 - A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar; the survivors left
   are register loads in cycles where the value is unused, argued from the RTL but not proved.
 - The drc check runs on 58 of the die's 289 windows a draw. Five draws (the default and seeds 2 to 5) passed;
@@ -127,11 +126,13 @@ picture` (draws `doc/layout.png`).
 corner (SS, TT and FF) gets a timing model (`cli_rsrp_ss.lib` and so on) and its extracted SPEF, written in a
 session of its own. The SS session also writes the abstract `cli_rsrp.lef`, the netlist `cli_rsrp.v` without
 fill, decap and tap cells, and the constraints of both modes as read at SS (`cli_rsrp.sdc`,
-`cli_rsrp_shift.sdc`). The models are written in functional mode without the inputs' driving cell. Their delay
-arcs carry no on-chip variation, so the top must apply its own derate to them, while their setup and hold
-checks already include it. `make check-views` reads each model and the abstract back alone and compares them
-with flat timing of the final netlist on the same SPEF and with the routed DEF, and `make check-views-bad` runs
-the same check on a model with one pin removed, which must fail.
+`cli_rsrp_shift.sdc`). The models are written in functional mode without the inputs' driving cell, and
+`rst_n` and `hresetn` are asynchronous pins whose recovery arcs hold the delay to the block's reset endpoints.
+The abstract obstructs only the L, clear of the pins. A top reads `cli_rsrp_top.sdc` beside each model: it
+derates the models' delay arcs by 5% early and late, since they carry no on-chip variation while their checks
+do, and bounds the resets to 1 ns at the block's pins. `make check-views` reads each model with that file and
+the abstract back alone and compares them with flat timing of the final netlist on the same SPEF and with the
+routed DEF, and `make check-views-bad` runs the same check on eight damaged copies, which must fail.
 
 Tools the project needs: the `signoff` command, Verilator, OpenROAD, Yosys, KLayout with its Python module,
 Python 3 with NumPy (only to regenerate the constant tables), GNU make and bash, and the synthesis,
