@@ -16,14 +16,18 @@ SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach name,AO_$(vt)_SS_nldm_211120.lib.gz
 synthesize = $(PIN) $(GATESYN) --run-record $(1)/run.json tools/synth.tcl $(1) $(LANES) $(RTL_FILES) \
     > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }; tools/check_log.sh $(1)/synth.log
 
-# $(call layout,FOLDER,STAGE,SCRIPT,INPUT): one layout stage, from a netlist or from the stage before.
-layout = env STAGE_DIR=$(1) $(if $(filter %.odb,$(4)),STAGE_IN=$(4),NETLIST=$(4)) $(PIN) $(LAYPNR) \
-    -threads $(THREADS) -exit flow/$(3).tcl > $(1)/$(2).log 2>&1 || { tail -30 $(1)/$(2).log; exit 1; }; \
+# Files that every router session reads besides its flow script, for the stages' input stamps.
+SESSION_FILES := tools/session.tcl
+
+# $(call layout,FOLDER,STAGE,SCRIPT,INPUT): one layout stage, from a netlist or from the stage before. Each router
+# session runs the flow script through session.tcl, which sets the timer as sign-off times.
+layout = env STAGE_DIR=$(1) $(if $(filter %.odb,$(4)),STAGE_IN=$(4),NETLIST=$(4)) FLOW_SCRIPT=flow/$(3).tcl $(PIN) \
+    $(LAYPNR) -threads $(THREADS) -exit tools/session.tcl > $(1)/$(2).log 2>&1 || { tail -30 $(1)/$(2).log; exit 1; }; \
     tools/check_log.sh $(1)/$(2).log
 
 # $(call report_layout,FOLDER,INPUT,SCRIPT,CORNER): a report on a saved stage, with functional constraints.
-report_layout = env STAGE_DIR=$(1) STAGE_IN=$(2) CORNER=$(4) FUNCTIONAL_TIMING=1 $(PIN) $(LAYPNR) \
-    -threads $(THREADS) -exit flow/$(3).tcl > $(1)/$(3)_$(4).log 2>&1 || { tail -30 $(1)/$(3)_$(4).log; exit 1; }
+report_layout = env STAGE_DIR=$(1) STAGE_IN=$(2) CORNER=$(4) FUNCTIONAL_TIMING=1 FLOW_SCRIPT=flow/$(3).tcl $(PIN) \
+    $(LAYPNR) -threads $(THREADS) -exit tools/session.tcl > $(1)/$(3)_$(4).log 2>&1 || { tail -30 $(1)/$(3)_$(4).log; exit 1; }
 
 # Simulator templates for the scan and reset checks: {top} is the bench, {files} a file list.
 SIM ?= $(POPPY) sim --threads 4 --top {top} -f {files}
