@@ -38,7 +38,7 @@ synth: $(SYNTH)/cli_rsrp.v
 # LAYOUT STAGES
 # Each stage reads the one before as a database and writes its own database and DEF. REGIONS=0 places
 # without the fences of the floorplan's regions.
-LAYOUT_COMMON := flow/setup.tcl flow/outline.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/setup.tcl flow/outline.tcl constraints/func.sdc $(SESSION_FILES)
 REGIONS ?= 1
 export REGIONS
 
@@ -86,15 +86,23 @@ cts: $(PLACE)/timing_cts.txt
 $(eval $(call layout_stage,11_guides,global_route,$(PLACE)/10_cts.odb,flow/corners.tcl))
 $(eval $(call layout_stage,12_route,detail_route,$(PLACE)/11_guides.odb,flow/corners.tcl))
 
+# EXTRACTION
+# A routed stage's parasitics, extracted by OpenROAD from its DEF with the rules and via resistances that
+# sign-off uses. The routed repair and the routed reports read them.
+$(PLACE)/%.spef: $(PLACE)/%.odb flow/extract.tcl
+	DEF=$(PLACE)/$*.def SPEF=$@ $(PIN) openroad -threads $(THREADS) -no_splash -exit flow/extract.tcl \
+	    > $(PLACE)/$*_extract.log 2>&1 || { tail -20 $(PLACE)/$*_extract.log; exit 1; }
+
 # ROUTED REPAIR
 # Setup and hold on extracted parasitics, then the touched nets are routed again.
-$(eval $(call layout_stage,13_eco,eco,$(PLACE)/12_route.odb,flow/corners.tcl))
+$(eval $(call layout_stage,13_eco,eco,$(PLACE)/12_route.odb,flow/corners.tcl $(PLACE)/12_route.spef))
+$(PLACE)/13_eco.sha: $(PLACE)/12_route.spef
 
-$(PLACE)/timing_route_%.txt: $(PLACE)/13_eco.odb flow/report_route.tcl
+$(PLACE)/timing_route_%.txt: $(PLACE)/13_eco.odb $(PLACE)/13_eco.spef flow/report_route.tcl $(SESSION_FILES)
 	$(call report_layout,$(PLACE),$(PLACE)/13_eco.odb,report_route,$(shell echo $* | tr a-z A-Z))
 
 route: $(PLACE)/timing_route_ss.txt $(PLACE)/timing_route_tt.txt $(PLACE)/timing_route_ff.txt
-	@grep -E '^(routed|repaired|extracted) ' $(PLACE)/11_guides.log $(PLACE)/13_eco.log
+	@grep -E '^(routed|repaired) ' $(PLACE)/11_guides.log $(PLACE)/13_eco.log
 	@grep -h -E '^(SS|TT|FF) ' $^
 
 # GDS

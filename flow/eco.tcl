@@ -11,15 +11,18 @@ proc report_slack {label} {
 }
 
 # EXTRACTED PARASITICS
-# The kit has one set of RC rules, so both corners read the same extraction.
-proc extract_both {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::env(STAGE_DIR)/$name.spef
+# Read from the SPEF that OpenROAD extracts from the routed stage as sign-off does (flow/extract.tcl), since the
+# router's own extraction reads 9% more capacitance from the same rules. The kit has one set of rules, so both
+# corners read the same file. The port budgets count from the mean clock arrival, so the constraints are read
+# again on the extracted wires, and the SPEF after them, in sign-off's order.
+proc read_extraction {} {
     foreach corner {SS FF} {
-        read_spef -corner $corner $::env(STAGE_DIR)/$name.spef
+        read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
     }
 }
-extract_both 13_eco_before
+read_extraction
+read_sdc constraints/func.sdc
+read_extraction
 report_slack routed
 
 # REPAIR
@@ -46,5 +49,3 @@ detailed_route -output_drc $::env(STAGE_DIR)/13_eco_drc.rpt -bottom_routing_laye
 
 save_stage 13_eco
 write_verilog $::env(STAGE_DIR)/13_eco.v
-extract_both 13_eco_after
-report_slack extracted

@@ -3,12 +3,14 @@ source flow/setup.tcl
 set_propagated_clock [all_clocks]
 
 # ROUTED TIMING
-# One corner a session, on parasitics extracted from the routed wires, with functional constraints. They are
-# read back from SPEF, as sign-off reads them: annotated in the session alone, the same extraction timed
-# setup 49 ps better and hold 45 ps worse at SS.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $::env(STAGE_DIR)/route_[string tolower $corner].spef
-write_spef $spef
+# One corner a session, with functional constraints, on the SPEF that OpenROAD extracts from the stage as
+# sign-off does (flow/extract.tcl). The kit has one set of RC rules, so every corner reads the same file.
+# The port budgets count from the mean clock arrival, so the constraints are read again on the extracted
+# wires, and the SPEF after them, in sign-off's order. Budgets taken before the wires were in cost port paths
+# up to 7 ps against sign-off.
+set spef [file rootname $::env(STAGE_IN)].spef
+read_spef $spef
+read_sdc constraints/func.sdc
 read_spef $spef
 set report $::env(STAGE_DIR)/timing_route_[string tolower $corner].txt
 set channel [open $report w]
