@@ -15,11 +15,6 @@ proc report_slack {label} {
 # while the stock 0.25 left two tracks over in the report region's west arm.
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
-
-# PORT BUDGETS
-# Port delays count from the mean clock arrival, so the constraints are read again on the routed estimates.
-read_sdc constraints/func.sdc
-estimate_parasitics -global_routing
 report_slack routed
 
 # REPAIR ON ROUTED WIRES
