@@ -156,3 +156,11 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - SIGNOFF PASS; models within 0.23 ps optimistic of flat timing
      - 
+   * - `flow_timer <flow_timer.rst>`_, commit 072cf86, make route and sign-off's slack check
+     - detailed route and repair on extracted wires
+     - +53.8 (report), +53.9 (sign-off)
+     - 0
+     - +6.6 (FF)
+     - 
+     - not run
+     - 
