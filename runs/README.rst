@@ -164,3 +164,11 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - 72 router markers, all where the tone pins touch the notch wall; sign-off routing 0
      - 
+   * - `flow_timer <flow_timer.rst>`_, commit 072cf86, make route and sign-off's slack check
+     - detailed route and repair on extracted wires
+     - +53.8 (report), +53.9 (sign-off)
+     - 0
+     - +6.6 (FF)
+     - 
+     - not run
+     - 
