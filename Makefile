@@ -121,7 +121,7 @@ gds: $(FINAL)/cli_rsrp.gds
 # and cut the abstract's obstructions back to the L and away from the pins. The top's constraints for the
 # models ship beside them.
 VIEWS := $(BUILD)/views
-VIEW_INPUTS := $(PLACE)/13_eco.odb flow/setup.tcl flow/write_views.tcl constraints/func.sdc constraints/shift.sdc
+VIEW_INPUTS := $(PLACE)/13_eco.odb $(PLACE)/13_eco.spef flow/setup.tcl flow/write_views.tcl constraints/func.sdc constraints/shift.sdc
 
 $(VIEWS)/cli_rsrp_%.lib $(VIEWS)/cli_rsrp_%.spef: $(VIEW_INPUTS) scripts/model_resets.py
 	@mkdir -p $(VIEWS)

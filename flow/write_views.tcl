@@ -8,9 +8,9 @@ file mkdir $raw
 set name cli_rsrp_[string tolower $corner]
 
 # PARASITICS
-# Extracted from the routed wires and read back from the SPEF, as sign-off reads them.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/$name.spef
+# The routed stage's own extraction, made as sign-off makes it (flow/extract.tcl). The kit has one set of RC
+# rules, so each corner's SPEF is the same file.
+file copy -force [file rootname $::env(STAGE_IN)].spef $views/$name.spef
 read_spef $views/$name.spef
 
 # TIMING MODEL
