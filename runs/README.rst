@@ -172,3 +172,11 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 
      - not run
      - 
+   * - `outline_53 <outline_53.rst>`_, commits d0c4605 to 138865b, partial sign-off runs
+     - sign-off slack, clocks, electrical, power and IR
+     - +53.4 (sign-off)
+     - 0
+     - +6.6 (FF)
+     - 1,311 first routes, 0 final
+     - not run
+     - 53.0% at first placement
