@@ -263,12 +263,12 @@ total                                     3,170
 
 The architecture's estimate of 7,840 um2 of cells after scan insertion gave an L of (7,840 + 3,170) / 0.53 =
 20,770 um2. The first synthesis at six lanes came out larger, and the scan netlist with its taps and the SRAMs
-covers 11,604 um2, so the L needs 11,604 / 0.53 = 21,900 um2 of core. The L keeps 1 - 0.40 x 0.45 = 82% of its
-bounding box, which gives a die of 163.08 x 169.02 um (3,020 sites by 626 rows, 22,597 um2 of L) with a notch of
-65.23 x 76.14 um and a core 1.08 um inside the die. A residual row is four macros (33.4 um), two 12 um pin
+covers 11,716 um2, so the L needs 11,716 / 0.53 = 22,106 um2 of core. The L keeps 1 - 0.40 x 0.45 = 82% of its
+bounding box, which gives a die of 163.566 x 170.1 um (3,029 sites by 630 rows, 22,822 um2 of L) with a notch of
+65.448 x 76.41 um and a core 1.08 um inside the die. A residual row is four macros (33.4 um), two 12 um pin
 channels and 4 um of halos between the pairs, about 61 um, which fits under the 65 um notch wall in the south
-arm. The south arm is 169.02 - 76.14 = 92.9 um high, and below set 1 (42 um and its halo) about 48 um remain for
-the regenerate-subtract unit.
+arm. The south arm is 93.69 um high, and below set 1 (42 um and its halo) about 49 um remain for the
+regenerate-subtract unit.
 
 .. list-table::
    :header-rows: 1
@@ -276,14 +276,15 @@ the regenerate-subtract unit.
    * - outline
      - corners (um), counter-clockwise from the origin
    * - die
-     - (0, 0), (163.08, 0), (163.08, 92.88), (97.848, 92.88), (97.848, 169.02), (0, 169.02)
+     - (0, 0), (163.566, 0), (163.566, 93.69), (98.118, 93.69), (98.118, 170.1), (0, 170.1)
    * - core
-     - (1.08, 1.08), (162.0, 1.08), (162.0, 91.8), (96.768, 91.8), (96.768, 167.94), (1.08, 167.94)
+     - (1.08, 1.08), (162.486, 1.08), (162.486, 92.61), (97.038, 92.61), (97.038, 169.02), (1.08, 169.02)
 
 The 53% is taken on the scan netlist at the first placement, before the clock tree and repair, because the scan
 swap adds 11 to 13% of cell area. No region of the floorplan may exceed about 65% cell density against the first
-synthesis's unit areas. The outline is fixed at RTL freeze, which has been declared with this outline and the
-53.5% that the first placement of the scan netlist gave.
+synthesis's unit areas. The outline is fixed at RTL freeze. The freeze was first declared on an L of 163.08 x
+169.02 um, which gave 53.5%, and the outline above, at 53.0% and with a bounding box of 27,823 um2, replaced it
+once before the release. It is the frozen outline from then on.
 
 Cycle budget
 ------------
