@@ -149,8 +149,35 @@ covers the fault.
      - M8 and M9 every 10.8 um: 2.55% and 2.64%, and under 2.9% wherever the landing rows fall.
      - ir in the sign-off run (run ``signoff_first``)
 
+   * - R23
+     - The scan netlist filled 53.5% of the frozen L (163.08 x 169.02 um) at its first placement, against the
+       starting utilization of 53%.
+     - minor
+     - The L resized once to 163.566 x 170.1 um, notch kept at 40% by 45%: 53.00%. The floorplan check holds
+       the outline and 53% within 0.3 of a point.
+     - floorplan check and its bad outline (run ``outline_53``)
+   * - R24
+     - The router's own extraction read 9.5% more wire capacitance than sign-off's on the same rules, so the
+       routed repair aimed at a slack 8 to 26 ps short of the one signed off.
+     - minor
+     - The routed stages, their reports and the hand-off SPEF use OpenROAD's extraction with sign-off's via
+       resistances, and the constraints are read again on the extracted wires.
+     - flow report against sign-off's slack (run ``flow_timer``)
+   * - R25
+     - The abstract blocked every layer over the bounding box, notch included, so the FFT buffer could not be
+       placed or routed in the notch, and obstructions over the pins left a trial top without pin access.
+     - serious
+     - Obstructions over the L only, cut back around each pin, and the M9 straps as supply pins.
+     - view check with eight damaged views (run ``handoff_views``)
+   * - R26
+     - A timing repair rebuffered ``rst_n`` from its port, which then drove the reset synchronizers directly,
+       without its port buffer.
+     - minor
+     - The nets between the ports and their buffers are held once buffered.
+     - electrical in the sign-off run (run ``outline_53``)
+
 R21 and R22 came from the first whole sign-off run on the routed layout, and the specification's floorplan
-section was changed to match.
+section was changed to match. R23 to R26 came from the closure and hand-off pass.
 
 RTL assertions, active in every run:
 
