@@ -7,10 +7,11 @@ buffer_ports
 
 # Later repairs rebuffer a port net that has a long way to go, which leaves the port driving logic directly. The
 # nets between the ports and their buffers are kept as they are.
+# The supply ports stay free, since a held supply net takes no global connection.
 set port_nets {}
-foreach port [get_ports * -filter "direction != inout"] {
-    if {[get_name $port] ni {clk hclk}} {
-        lappend port_nets [get_nets -of_objects $port]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk hclk}} {
+        lappend port_nets [get_nets -of_objects [get_ports [$bterm getName]]]
     }
 }
 set_dont_touch $port_nets

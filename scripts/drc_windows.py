@@ -5,10 +5,10 @@ import os
 
 import klayout.db as db
 
-# The deck runs on windows of a square grid over the die's bounding box. Each window's clip carries the whole
-# die's boundary, and whole cells, so a window is told by the middle of its cells.
+# The deck runs on windows of an even grid over the die's bounding box, at most 10 um a side. Each window's
+# clip carries the whole die's boundary, and whole cells, so a window is told by the middle of its cells.
 parser = argparse.ArgumentParser()
-parser.add_argument("--grid", type=int, default=17)
+parser.add_argument("--window", type=float, default=10.0, help="largest window side in um")
 parser.add_argument("--layer", default="98/0")
 parser.add_argument("folders", nargs="+")
 args = parser.parse_args()
@@ -20,6 +20,7 @@ for folder in args.folders:
     clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
     if not clips:
         raise SystemExit(f"no windows in {folder}")
+    drawn = set()
     for clip in clips:
         layout = db.Layout()
         layout.read(clip)
@@ -36,17 +37,22 @@ for folder in args.folders:
         if cells.is_empty():
             raise SystemExit(f"{clip}: no shape on {args.layer}")
         box = cells.bbox().to_dtype(layout.dbu)
-        column = math.floor(box.center().x / (die.width() / args.grid))
-        row = math.floor(box.center().y / (die.height() / args.grid))
+        columns = math.ceil(die.width() / args.window - 1e-9)
+        rows = math.ceil(die.height() / args.window - 1e-9)
+        column = math.floor(box.center().x / (die.width() / columns))
+        row = math.floor(box.center().y / (die.height() / rows))
+        drawn.add((column, row))
         covered.setdefault((column, row), []).append(folder)
+    if len(drawn) != len(clips):
+        raise SystemExit(f"{folder}: {len(clips)} windows fall on {len(drawn)} grid places")
     print(f"{folder}: {len(clips)} windows")
 
 # A window belongs to the L unless it lies wholly in the notch.
-width = die.width() / args.grid
-height = die.height() / args.grid
+width = die.width() / columns
+height = die.height() / rows
 windows_of_l = set()
-for column in range(args.grid):
-    for row in range(args.grid):
+for column in range(columns):
+    for row in range(rows):
         window = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
         if not (die_outline & db.Region(window.to_itype(die_dbu))).is_empty():
             windows_of_l.add((column, row))
@@ -54,7 +60,7 @@ outside = set(covered) - windows_of_l
 if outside:
     raise SystemExit(f"windows outside the L: {sorted(outside)}")
 print(f"windows drawn together: {len(covered)} of the L's {len(windows_of_l)} ({100 * len(covered) / len(windows_of_l):.0f}%), "
-      f"{args.grid * args.grid} in the bounding box")
+      f"{columns * rows} in the bounding box")
 for (column, row), folders in sorted(covered.items()):
     if len(folders) > 1:
         print(f"window ({column}, {row}) drawn {len(folders)} times")
