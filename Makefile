@@ -197,11 +197,11 @@ check-feed-points: $(BUILD)/feed_points.toml
 # SIGN-OFF
 # Every stage from the RTL to the GDS, the whole sign-off run in both modes at SS, TT and FF, then the
 # project's own checks on the routed netlist and the hand-off views. The own checks run whatever the verdict, and make fails if any
-# part failed. RECORD=1 renews runs/signoff.csv.
+# part failed. RECORD=1 renews runs/signoff.csv, and RELEASE=1 applies the release bars.
 signoff: gds route check-feed-points
 	@mkdir -p $(CHECKS)
 	status=0; \
-	$(SIGNOFF) run signoff/cli_rsrp.toml $(if $(RECORD),--record) > $(CHECKS)/signoff_full.txt 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/cli_rsrp.toml $(if $(RECORD),--record) $(if $(RELEASE),--release) > $(CHECKS)/signoff_full.txt 2>&1 || status=1; \
 	tail -n 80 $(CHECKS)/signoff_full.txt; \
 	grep -q -E '^SIGNOFF (PASS|OPEN)' $(CHECKS)/signoff_full.txt || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad || status=1; \

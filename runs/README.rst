@@ -180,3 +180,11 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 1,311 first routes, 0 final
      - not run
      - 53.0% at first placement
+   * - `closure <closure.rst>`_, clean clone of commit e71ff19, make signoff RECORD=1
+     - sign-off, own checks and hand-off views
+     - +53.4
+     - 0
+     - +6.6 (FF)
+     - 0
+     - SIGNOFF PASS; drc 0 on 62 windows, lvs clean
+     - 53.0% at first placement

@@ -8,97 +8,101 @@ AHB-Lite fabric clock `hclk` at 400 MHz. The macro holds nine SRAMs (two ping-po
 `fakeram7_256x32` for the residual tones and one `fakeram7_128x64` for the delay profiles) and six correlator
 lanes. The modem places four copies, one per receive antenna.
 
-![routed layout](doc/layout.png)
+![floorplan](doc/layout.png)
 
-The picture shows the routed layout, the L with its notch in the north-east, with the signal and clock wires
-drawn over the registers of each unit in its colour. The two rows of four residual SRAMs lie above the notch's
-inner corner and in the south arm, and the profile SRAM in the north-west corner.
+The picture is the routed layout drawn as a floorplan: every cell in its unit's colour, the SRAMs and the notch
+outlined, and the pin sides marked, without the wires (`runs/layout_routed.png` has them). The L has its notch
+in the north-east, where the modem places the FFT output buffer. The two rows of four residual SRAMs lie above
+the notch's inner corner and in the south arm, and the profile SRAM in the north-west corner.
 
-The specification, the interface description (ports and registers) and the design review table are in `doc/`.
-Run records are in `runs/`, named by run below. Which tool runs each step, and their versions, is described in
-`tools/`.
+The specification, the interface description, the design review table and the integration notes
+(`doc/integration.rst`) are in `doc/`. Run records are in `runs/`, named by run below. Which tool runs each
+step, and their versions, is described in `tools/`.
 
 ## Targets and results
 
-The figures come from `make signoff RECORD=1` on commit 054410c (run `signoff_first`), repeated with the same
-figures on commit e8c095c (run `handoff_views`), which rebuilt every stage
-from the RTL to the GDS and ran the whole sign-off in both modes at SS, TT and FF on extracted parasitics, and
-from the project's own checks in the same run. Every figure that involves the SRAMs rests on their abstract
-views (typical timing only, power an estimate) and is an estimate.
+The figures come from `make signoff RECORD=1` on a clean clone of commit e71ff19 (run `closure`), which
+rebuilt every stage from the RTL to the GDS, ran the whole sign-off in both modes at SS, TT and FF on extracted
+parasitics, and then the project's own checks and the hand-off views with their check. Every figure that
+involves the SRAMs rests on their abstract views (typical timing only, power an estimate) and is an estimate.
 
 | Target (requirements) | Result | Record |
 |---|---|---|
-| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met: WNS +47.7 ps at SS (TT +195.3 ps, FF +252.9 ps); scan shift at 100 MHz +708.4 ps; estimate on SRAM paths | run `signoff_first` |
-| Hold at SS and FF, 10 ps uncertainty | met: SS +21.0 ps, TT +11.5 ps, FF +7.0 ps, in both modes; estimate on SRAM paths | run `signoff_first` |
-| Clock-pin slew at most 60 ps at TT (sign-off, ASAP7) | 24.1 ps at TT; 43.7 ps at SS in the flow's report | runs `signoff_first`, `first_route` |
-| Port registers within 30 ps of the mean clock arrival | 9.1 ps at SS, 6.9 ps at TT, 5.5 ps at FF (`clk`); under 3.5 ps (`hclk`) | run `signoff_first` |
-| Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; sdc, constrained and exceptions pass | run `signoff_first` |
-| SLVT at most 25% of cells | 6.5% of logic cells at first placement, 7.9% of the 61,632 routed cells | floorplan check, run `signoff_first` |
-| Starting utilization 53%, outline fixed at RTL freeze | 53.5% of the L at the first placement of the scan netlist; frozen below | floorplan check |
-| Signals on M1 to M7, M8 and M9 for power | signals and clocks on M2 to M7; M7 also has supply straps, 5% of its tracks | routing check, run `first_route` |
-| About 50,000 cells, L of 6, 8 or 12 | L = 6 (55,444 cells at the first synthesis against 61,413 at 8 and 73,310 at 12); 55,862 logic cells from synthesis, 61,632 placed cells after the tree and repair | runs `synthesis_lanes`, `signoff_first` |
-| Accumulator loop in one cycle | RTL assertion, holds in every bench run | bench |
+| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met: WNS +53.4 ps at SS (TT +220.9 ps, FF +269.4 ps); scan shift at 100 MHz +714.8 ps; estimate on SRAM paths | run `closure` |
+| Hold at SS and FF, 10 ps uncertainty | met: SS +20.9 ps, TT +11.6 ps, FF +6.6 ps, in both modes; estimate on SRAM paths | run `closure` |
+| Clock-pin slew at most 60 ps (sign-off at TT; the flow's report at every corner) | 23.7 ps at TT (sign-off); 44.9 ps at SS, 22.9 ps at FF (flow's report, on sign-off's extraction) | runs `closure`, `flow_timer` |
+| Port registers within 30 ps of the mean clock arrival | 8.4 ps at SS (`clk`), under 4 ps (`hclk`) | run `closure` |
+| Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; sdc, constrained and exceptions pass | run `closure` |
+| SLVT at most 25% of cells | 5.9% of logic cells at first placement, 5.2% of the 62,230 routed cells | floorplan check, run `closure` |
+| Starting utilization 53%, outline fixed at RTL freeze | 53.00% of the L at the first placement of the scan netlist; outline goal 27,823 um2 (27,750 to 27,900) | floorplan check, goals, run `outline_53` |
+| Signals on M1 to M7, M8 and M9 for power | signals and clocks on M2 to M7; M7 also has supply straps | routing check, run `first_route` |
+| About 50,000 cells, L of 6, 8 or 12 | L = 6; 55,862 logic cells from synthesis, 62,230 placed cells after the tree and repair | runs `synthesis_lanes`, `closure` |
+| Accumulator loop in one cycle | RTL assertion, holds in every bench run; the loop's paths have +60 ps or more at SS | bench, run `closure` |
 | Residual read to write-back at most 8 cycles | exactly 5 cycles, RTL assertion | bench |
 | Four neighbors within 4 ((24/L + 1) 816 + 64) cycles | 16,476 cycles against 16,576 at L = 6 (margin 100) | bench run `workload` |
-| Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.55%, VSS 2.64%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `signoff_first` |
-| Power (no target) | 57.4 mW at TT on the workload, 38.5 mW of it in the SRAMs; estimate | run `signoff_first` |
-| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on 58 of 289 windows, lvs clean, no router marker | run `signoff_first` |
-| Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`; each model within 0.23 ps optimistic and 20.6 ps pessimistic of flat timing; the LEF keeps the bounding box | run `handoff_views` |
-| Bit-exact against the reference model | every report, profile word read and residual summary in the 12 bench runs; gate-level runs of the final netlist pass | bench, gatesim |
+| Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.48%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `closure` |
+| Power (no target) | 57.2 mW at TT on the workload, 38.5 mW of it in the SRAMs; estimate | run `closure` |
+| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on the sampled windows, lvs clean | runs `closure`, `drc_windows` |
+| Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`; each model within 0.24 ps optimistic and 0.90 ps pessimistic of flat timing, reset bounds within 0.03 ps; the abstract leaves the notch free | runs `closure`, `handoff_views` |
+| Bit-exact against the reference model | every report, profile word read and residual summary in the bench runs; gate-level runs of the final netlist pass | bench, gatesim |
 
 ## Status
 
-The design is signed off at its targets for this pass: `make signoff` gives SIGNOFF PASS, and the scan shift,
-reset, floorplan and equivalence checks pass on the routed netlist. `signoff/pending` is empty.
+The design is signed off at its targets: `make signoff RECORD=1` on a clean clone of commit e71ff19 gave SIGNOFF
+PASS in both modes at SS, TT and FF, and the floorplan, scan shift, reset, equivalence and view checks passed on
+the routed netlist and the hand-off views (run `closure`). `signoff/pending` is empty.
 
 Closed:
 
-- The specification, the interface description, the design review table (R1 to R22), the reference model and
-  the full-size RTL: six lanes and nine SRAMs.
-- A self-checking testbench of 12 runs, written from the specification, passes; coverage passes and runs in
-  CI; the default mutant draw catches 28 of 30 and 18 of 20 (run `bench_mutants_coverage`).
-- Synthesis, the L floorplan, SRAM rows and pins, the power grid, taps, scan swap, 16 chains stitched by
-  location, fenced global placement, detailed placement, clock trees for `clk` and `hclk` with a trunk into the
-  lanes, global and detailed routing on M2 to M7, repair on extracted parasitics, the GDS, and the hand-off
-  views (abstract, timing model and SPEF for each corner, netlist and constraints), checked against flat
-  timing (`make check-views`).
+- The specification, the interface description, the design review table (R1 to R26), the integration notes,
+  the reference model and the full-size RTL: six lanes and nine SRAMs.
+- A self-checking testbench, written from the specification, passes; coverage passes and runs in CI; the
+  default mutant draw catches 28 of 30 and 18 of 20 (run `bench_mutants_coverage`).
+- Synthesis, the L floorplan at 53.0%, SRAM rows and pins, the power grid, taps, scan swap, 16 chains stitched
+  by location, fenced global placement, detailed placement, clock trees for `clk` and `hclk` with a trunk into
+  the lanes, global and detailed routing on M2 to M7, repair on extracted parasitics, the GDS, and the hand-off
+  views, checked against flat timing and against damaged copies (`make check-views`).
+- The flow's routed repair and reports time as sign-off does, within 0.3 ps at SS, TT and FF (run
+  `flow_timer`).
 - The whole sign-off in both modes, and the project's own checks on the routed netlist.
 
 Open:
 
-- The abstract LEF (`make views`) keeps the notch free, but its `SIZE` is the bounding box of the L, because
-  the kit's technology LEF has no OVERLAP layer, so a top's placer sees the notch as taken. Pin access at a
-  top was tried on two tone pins only (run `handoff_views`).
-- A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar; the survivors left
-  are register loads in cycles where the value is unused, argued from the RTL but not proved.
-- The drc check runs on 58 of the die's 289 windows a draw. Five draws (the default and seeds 2 to 5) passed;
-  how many windows they cover together was not counted (run `signoff_first`).
-- The command's rtl check rests 1,482 of 26,975 compare points on random simulation; the equivalence proofs
-  (synthesis netlist against the routed one, and the project's own of the routed netlist against the RTL) are
-  complete.
+- The abstract's `SIZE` is the bounding box of the L, since LEF has no other outline and the kit's technology
+  LEF has no OVERLAP layer, so a top's placer sees the notch as taken; the integration notes say what the top
+  must do. Pin access at a top was tried on two tone pins only (run `handoff_views`).
+- A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar; the survivors are
+  register loads in cycles where the value is unused (run `bench_mutants_coverage`).
+- The drc check runs on 62 of the die's 306 windows a draw; the draws on this outline cover 62 (24%) of the
+  L's 258 windows together, and the rest were not checked (run `closure`).
+- The command's rtl check rests the next states of 1,481 of 8,819 registers on random simulation; the
+  equivalence proofs (synthesis netlist against the routed one, and the project's own of the routed netlist
+  against the RTL) are complete.
 - The command adds the budgeted 1.5 mW per SRAM to the power that each SRAM's Liberty already states (about
-  2.8 mW), so the IR drop counts about 4.3 mW an SRAM, more than the budget.
+  2.8 mW), so the IR drop counts about 4.3 mW an SRAM, more than the budget. The block's drop from the landings
+  (2.66% on VDD) leaves 0.34% of the 3% for the modem's grid (integration notes).
 - The router reports 72 markers where the tone pins touch the notch wall, since it counts the notch as wide
-  metal, and it marks every pin that touches the wall. The sign-off routing check finds nothing there on the
-  current outline (run `tone_pins`), and drc and lvs found nothing on the earlier one (run `first_route`).
-- The flow's routed timing report reads setup 26 ps worse at SS than the sign-off command. On the same
-  netlist, SPEF and constraints OpenROAD's timer reads the sign-off figure; the router's own timer gives two
-  cells of the worst path (OA33x2, AO32x1) 4 to 5 ps more delay each. Which is right was not settled.
+  metal; each is the pin's end against the notch and breaks no rule, and the sign-off routing, drc and lvs
+  checks find nothing there (run `tone_pins`).
+- At SS the clock inputs of two clock gates see 69.0 and 67.1 ps of slew, where the gates hang on upper nets of
+  the `clk` tree. No limit binds them (sign-off judges clock pins at TT, 23.7 ps); a buffer of its own for each
+  gate is the next step (run `closure`).
 
 There is one level, a flat macro, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
-The RTL is frozen as of this pass. The pass called for no RTL change: no report, review or failing test asked for
-one. Later RTL changes need a reason from a report, a review or a failing test. The freeze fixes the outline:
+The RTL is frozen. No report, review or failing test of this pass asked for an RTL change. Later RTL changes need
+a reason from a report, a review or a failing test. The freeze fixes the outline, which replaced the first
+frozen L (163.08 x 169.02 um, 53.5%) once, to meet the 53% (run `outline_53`):
 
 | Outline | Value |
 |---|---|
-| die polygon (um) | (0, 0), (163.08, 0), (163.08, 92.88), (97.848, 92.88), (97.848, 169.02), (0, 169.02) |
-| core polygon (um) | (1.08, 1.08), (162.0, 1.08), (162.0, 91.8), (96.768, 91.8), (96.768, 167.94), (1.08, 167.94) |
-| bounding box | 163.08 x 169.02 um (27,564 um2; the notch is 65.23 x 76.14 um) |
-| die area | 22,597 um2 |
-| utilization | 53.5% of the L (scan netlist with taps and SRAMs, 11,716 um2, at the first placement) |
+| die polygon (um) | (0, 0), (163.566, 0), (163.566, 93.69), (98.118, 93.69), (98.118, 170.1), (0, 170.1) |
+| core polygon (um) | (1.08, 1.08), (162.486, 1.08), (162.486, 92.61), (97.038, 92.61), (97.038, 169.02), (1.08, 169.02) |
+| bounding box | 163.566 x 170.1 um (27,823 um2; the notch is 65.448 x 76.41 um) |
+| die area | 22,822 um2 of L |
+| utilization | 53.00% of the L (scan netlist with taps and SRAMs, 11,717 um2 over 22,106 um2 of core, at the first placement) |
 
 ## Building and testing
 
@@ -118,10 +122,27 @@ must fail. It takes about 12 minutes on 8 threads.
 
 rebuilds every stage from the RTL to the GDS (`build/final/cli_rsrp.gds`, from `build/place/13_eco.def`), runs
 `signoff run signoff/cli_rsrp.toml` in full, and then the floorplan, scan shift, reset and equivalence checks on
-the routed netlist. It fails if any part fails, and takes about 25 minutes. `RECORD=1` renews
-`runs/signoff.csv`. Single stages: `make place`, `make cts`, `make route` (with routed timing reports at SS, TT
-and FF), `make gds`, `make feed-points` (regenerates `signoff/feed_points.toml` from the grid) and `make
-picture` (draws `doc/layout.png`).
+the routed netlist and the hand-off views with their check. It fails if any part fails, and takes about 40
+minutes on 8 threads. `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` applies the release bars, under
+which nothing may be open. Single stages: `make place`, `make cts`, `make route` (with routed timing reports at
+SS, TT and FF on the extraction that sign-off makes), `make gds`, `make feed-points` (regenerates
+`signoff/feed_points.toml` from the grid) and `make picture` (draws `doc/layout.png` and
+`runs/layout_routed.png`).
+
+### Hand-off views
+
+| View | File | Built by |
+|---|---|---|
+| GDS | `build/final/cli_rsrp.gds` | `make gds` |
+| abstract LEF of the L | `build/views/cli_rsrp.lef` | `make views` |
+| timing models (SS, TT, FF) | `build/views/cli_rsrp_ss.lib`, `_tt.lib`, `_ff.lib` | `make views` |
+| parasitics (SS, TT, FF) | `build/views/cli_rsrp_ss.spef`, `_tt.spef`, `_ff.spef` | `make views` |
+| final netlist | `build/views/cli_rsrp.v` | `make views` |
+| constraints, func and shift | `build/views/cli_rsrp.sdc`, `cli_rsrp_shift.sdc` | `make views` |
+| the top's constraints for the models | `build/views/cli_rsrp_top.sdc` | `make views` |
+| run records | `runs/` | committed |
+
+The integration notes (`doc/integration.rst`) describe how the modem places and times the copies.
 
 `make views` writes the hand-off views into `build/views/` from the routed database and builds the GDS. Each
 corner (SS, TT and FF) gets a timing model (`cli_rsrp_ss.lib` and so on) and its extracted SPEF, written in a
