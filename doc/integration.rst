@@ -7,8 +7,8 @@ buffer in the notch of the copy's L. These notes give what chip integration need
 registers are described in the interface description (CLI SRS-RSRP engine interface), and the function in the
 engine specification (CLI SRS-RSRP engine specification).
 
-Figures are from the closing sign-off run of the final layout, named in the README's table of targets, unless a
-line names another run. Every figure that involves the SRAMs (their timing, power and the IR drop) rests on the
+Figures are from the closing sign-off run of the final layout (run ``closure``, commit e71ff19), unless a line
+names another run. Every figure that involves the SRAMs (their timing, power and the IR drop) rests on the
 abstract SRAM views, which have typical timing only and no power of their own, and is an estimate.
 
 Views
@@ -131,14 +131,17 @@ Pins
      - ``tone_valid``, ``tone_first``, ``tone_last``, ``tone_data[31:0]``, ``tone_ready``, on every 24th M4
        track from y = 96.30 to 136.62 um, each 0.084 x 0.024 um and touching the wall
    * - report stream (``clk``)
-     - west edge above the notch corner, M4
+     - west edge of the west arm, y = 94.8 to 107.8 um, M4
      - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
    * - AHB-Lite (``hclk``), ``hclk``, ``hresetn``
-     - south edge, west half of the south arm under the lane array, M5
+     - south edge, x = 4 to 45 um, under the bus strip, M5
      - ``ahb_*``
-   * - ``clk``, ``rst_n``, scan
-     - south edge, M5
-     - ``clk`` at x = 49.07 um, under the lane array
+   * - ``clk``
+     - south edge, x = 49.07 um, under the lane array, M5
+     - ``clk``
+   * - ``rst_n``, scan
+     - south edge, x = 53 to 94 um, M5
+     - ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
    * - supplies
      - M9 straps
      - ``VDD``, ``VSS``
@@ -168,14 +171,14 @@ configuration's feed points). A denser grid or a pad over the straps can only lo
      - VSS
    * - block's own drop from the landings, limit 3%
      - 2.66% (18.6 mV)
-     - 2.72% (19.1 mV)
+     - 2.48% (17.4 mV)
    * - left for the modem's grid down to the landings
      - 0.34% (2.4 mV)
-     - 0.28% (2.0 mV)
+     - 0.52% (3.6 mV)
 
 The drops of the two levels add, so the modem's grid must deliver each landing within the remainder. That is
 tight: each SRAM is counted at its Liberty's power plus the 1.5 mW budget (about 4.3 mW an SRAM), so the block's
-figure is an estimate on the high side. Power at TT on the sustained workload is 57.3 mW, 38.5 mW of it in the
+figure is an estimate on the high side. Power at TT on the sustained workload is 57.2 mW, 38.5 mW of it in the
 SRAMs (estimate).
 
 Clocks
@@ -196,18 +199,19 @@ its launch and capture clocks to that mean insertion delay.
      - FF
    * - ``clk``
      - 1017.25 ps
-     - 247.8 ps
-     - 183.7 ps
-     - 147.8 ps
+     - 233.0 ps
+     - 172.7 ps
+     - 139.0 ps
    * - ``hclk``
      - 2.5 ns
-     - 106.7 ps
-     - 78.8 ps
-     - 63.1 ps
+     - 116.4 ps
+     - 84.1 ps
+     - 65.6 ps
 
 The budgets, of the period on each side of the pin: tone stream 360 ps, report stream 510 ps, AHB-Lite 1.1 ns of
-2.5 ns, and scan 40% of the 10 ns shift period. Registers at the ports are within 7.7 ps of the mean arrival at
-SS. Clock skew inside the block is 14.0 ps, and the worst clock-pin slew 23.6 ps at TT.
+2.5 ns, and scan 40% of the 10 ns shift period. Registers at the ports are within 8.4 ps of the mean arrival at
+SS. Clock skew inside the block is 23.2 ps, and the worst register clock-pin slew 23.7 ps at TT and 45.0 ps at
+SS. The clock inputs of two clock gates see up to 69.0 ps at SS (run ``closure``).
 
 Resets
 ------
