@@ -13,7 +13,7 @@ PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
 .PHONY: synth floorplan place cts route gds views check-views check-views-bad signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
-    picture FORCE
+    picture mutant-proofs FORCE
 .DELETE_ON_ERROR:
 
 # INPUT STAMPS
@@ -243,6 +243,19 @@ signoff-checks:
 	@mkdir -p $(CHECKS)
 	$(SIGNOFF) run signoff/cli_rsrp.toml --only $(CI_CHECKS) > $(CHECKS)/signoff.txt 2>&1; status=$$?; \
 	    cat $(CHECKS)/signoff.txt; test $$status -eq 0 && ! grep -q 'SIGNOFF FAIL' $(CHECKS)/signoff.txt
+
+# MUTANT PROOFS
+# Survivors of the second mutant draw that no test can reach, each proved equal to the RTL at the ports, and a
+# caught mutant that the same proof must find different. Not part of CI: the set takes about 30 minutes.
+MUTANT_PROOFS := queue_pop_guard tone_length_load seq_q_load reciprocal_load below_kept_load report_below_load \
+    stage_index_load
+
+mutant-proofs:
+	@failed=0; for name in $(MUTANT_PROOFS); do \
+	    tests/formal/prove_mutant.sh $$name $(BUILD)/formal || failed=1; done; \
+	tests/formal/prove_mutant.sh stage_q_select $(BUILD)/formal; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the bad input stage_q_select was not found different"; failed=1; fi; \
+	exit $$failed
 
 ci:
 	$(MAKE) signoff-checks
