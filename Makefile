@@ -246,7 +246,7 @@ signoff-checks:
 
 # MUTANT PROOFS
 # Survivors of the second mutant draw that no test can reach, each proved equal to the RTL at the ports, and a
-# caught mutant that the same proof must find different. Not part of CI: the set takes about 30 minutes.
+# caught mutant that the same proof must find different. Not part of CI: the set takes about an hour.
 MUTANT_PROOFS := queue_pop_guard tone_length_load seq_q_load reciprocal_load below_kept_load report_below_load \
     stage_index_load
 

@@ -2,10 +2,9 @@
 set -euo pipefail
 trap 'echo "run failed" >&2; exit 2' ERR
 
-# Usage: prove_mutant.sh NAME [WORK]. NAME is a patch in tests/formal/mutants, with its scope beside it.
-# Exit status 0 proved, 1 the mutant differs, 3 undecided, 2 the run itself failed.
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/formal
+[ $# -ge 1 ] || { echo "usage: prove_mutant.sh NAME [WORK]" >&2; exit 2; }
 name=$1
 work=${2:-$root/build/formal}/$name
 patch_file=$here/mutants/$name.diff
@@ -66,8 +65,9 @@ python3 "$here/shared_miter.py" "$work/gold/registers.json" "$work/gate/register
     write_aiger miter.aig")
 
 # PROOF
+# The exit status tells a mutant found different (1) from an undecided proof (3) and a failed run (2).
 cd "$work"
-timeout "${PROOF_SECONDS:-3600}" yosys-abc -c "read_aiger miter.aig; strash; scleanup; print_stats; pdr; write_cex -a cex.aiw" \
+timeout "${PROOF_SECONDS:-600}" yosys-abc -c "read_aiger miter.aig; strash; scleanup; print_stats; pdr; write_cex -a cex.aiw" \
     > proof.log 2>&1 || true
 grep -E "^Property proved|^Output .* was asserted|miter" proof.log | tail -3
 if grep -q "^Property proved" proof.log; then
