@@ -107,7 +107,8 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 
      - 
      - 
-     - 12 runs pass; mutants 28/30 and 18/20
+     - 12 runs pass; mutants 28/30 and 18/20; second draw 13/20 in control, 4 of its 7 survivors proved
+       equivalent
    * - `clock_tree <clock_tree.rst>`_, commit 843f30a placement with the clock-tree stage added
      - clock tree, repair at SS and FF
      - +23.6

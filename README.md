@@ -70,8 +70,10 @@ Open:
   because the abstract writer draws no L outline and the kit's technology LEF has no OVERLAP layer. The
   timing models lose the 1 ns bound on `rst_n` and `hresetn`, which become plain setup checks, and their delay
   arcs carry no on-chip variation.
-- A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar; the survivors left
-  are register loads in cycles where the value is unused, argued from the RTL but not proved.
+- A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar. Its seven survivors
+  change nothing at the ports. Four of them are proved so by `make mutant-proofs`, and the proofs of the other
+  three (the reciprocal in `seq_gen`, `below_kept` and `report_below`) stay undecided after 600 s each (run
+  `bench_mutants_coverage`).
 - The drc check runs on 58 of the die's 289 windows a draw. Five draws (the default and seeds 2 to 5) passed;
   how many windows they cover together was not counted (run `signoff_first`).
 - The command's rtl check rests 1,482 of 26,975 compare points on random simulation; the equivalence proofs
@@ -132,6 +134,10 @@ arcs carry no on-chip variation, so the top must apply its own derate to them, w
 checks already include it. `make check-views` reads each model and the abstract back alone and compares them
 with flat timing of the final netlist on the same SPEF and with the routed DEF, and `make check-views-bad` runs
 the same check on a model with one pin removed, which must fail.
+
+`make mutant-proofs` proves, one survivor at a time, that the surviving control mutants of the second mutant
+draw change nothing at the ports, and requires the same proof to find a caught mutant of that draw different.
+It is not part of CI, takes about an hour, and fails while any of these proofs is undecided.
 
 Tools the project needs: the `signoff` command, Verilator, OpenROAD, Yosys, KLayout with its Python module,
 Python 3 with NumPy (only to regenerate the constant tables), GNU make and bash, and the synthesis,
