@@ -71,8 +71,10 @@ Open:
 - The abstract's `SIZE` is the bounding box of the L, since LEF has no other outline and the kit's technology
   LEF has no OVERLAP layer, so a top's placer sees the notch as taken; the integration notes say what the top
   must do. Pin access at a top was tried on two tone pins only (run `handoff_views`).
-- A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar; the survivors are
-  register loads in cycles where the value is unused (run `bench_mutants_coverage`).
+- A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar. Its seven survivors
+  change nothing at the ports in any bench run. Four of them are proved so by `make mutant-proofs`, and the
+  proofs of the other three (the reciprocal in `seq_gen`, `below_kept` and `report_below`) stay undecided after
+  600 s each, so they are misses (run `bench_mutants_coverage`).
 - The drc check runs on 62 of the die's 306 windows a draw; the draws on this outline cover 62 (24%) of the
   L's 258 windows together, and the rest were not checked (run `closure`).
 - The command's rtl check rests the next states of 1,481 of 8,819 registers on random simulation; the
@@ -155,6 +157,10 @@ derates the models' delay arcs by 5% early and late, since they carry no on-chip
 do, and bounds the resets to 1 ns at the block's pins. `make check-views` reads each model with that file and
 the abstract back alone and compares them with flat timing of the final netlist on the same SPEF and with the
 routed DEF, and `make check-views-bad` runs the same check on eight damaged copies, which must fail.
+
+`make mutant-proofs` proves, one survivor at a time, that the surviving control mutants of the second mutant
+draw change nothing at the ports, and requires the same proof to find a caught mutant of that draw different.
+It is not part of CI, takes about an hour, and fails while any of these proofs is undecided.
 
 Tools the project needs: the `signoff` command, Verilator, OpenROAD, Yosys, KLayout with its Python module,
 Python 3 with NumPy (only to regenerate the constant tables), GNU make and bash, and the synthesis,
