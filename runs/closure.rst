@@ -92,9 +92,10 @@ buffer of its own from the tree, next to the gate, and time the gated branches a
 DRC windows
 -----------
 
-The deck runs on 62 of the 306 windows of the bounding box a draw, 258 of which cover part of the L.
-``scripts/drc_windows.py`` finds each window from the cells that the draw clipped and counts the windows that
-several draws cover together:
+The deck runs on 62 of the 306 windows of the bounding box a draw, 258 of which cover part of the L. Two more
+draws ran on this run's GDS (``signoff run signoff/cli_rsrp.toml --only drc --seed 2`` and ``--seed 3``, each
+with its own ``--out``), and both passed. ``scripts/drc_windows.py`` finds each window from the median of the
+shapes that the draw clipped and counts the windows that several draws cover together:
 
 .. list-table::
    :header-rows: 1
@@ -102,14 +103,15 @@ several draws cover together:
    * - Layout
      - Draws
      - Windows of the L covered
-   * - first outline (runs ``signoff_first`` and the seeds 2 to 5)
+   * - first outline (run ``signoff_first`` and the seeds 2 to 5)
      - 5
-     - 155 of 247 (63%)
-   * - this outline (this run)
-     - 1
-     - 62 of 258 (24%)
+     - 156 of 247 (63%)
+   * - this outline (this run and the seeds 2 and 3)
+     - 3
+     - 133 of 258 (52%)
 
-Each draw passed with no marker outside the 16 rule classes that stock blocks break too.
+Each draw passed with no marker outside the 15 or 16 rule classes that stock blocks break too. The other
+125 windows of the L were not checked.
 
 Own checks
 ----------

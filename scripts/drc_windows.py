@@ -6,14 +6,13 @@ import os
 import klayout.db as db
 
 # The deck runs on windows of an even grid over the die's bounding box, at most 10 um a side. Each window's
-# clip carries the whole die's boundary, and whole cells, so a window is told by the middle of its cells.
+# clip carries the whole die's boundary, whole cells and a few long shapes from outside, so a window is told by
+# the median of its shapes' centres.
 parser = argparse.ArgumentParser()
 parser.add_argument("--window", type=float, default=10.0, help="largest window side in um")
-parser.add_argument("--layer", default="98/0")
 parser.add_argument("folders", nargs="+")
 args = parser.parse_args()
 
-layer_number, datatype = (int(value) for value in args.layer.split("/"))
 covered = {}
 die = None
 for folder in args.folders:
@@ -33,14 +32,24 @@ for folder in args.folders:
             die_dbu = layout.dbu
         elif die != boundary:
             raise SystemExit(f"{clip}: die {boundary} differs from {die}")
-        cells = db.Region(top.begin_shapes_rec(layout.layer(layer_number, datatype)))
-        if cells.is_empty():
-            raise SystemExit(f"{clip}: no shape on {args.layer}")
-        box = cells.bbox().to_dtype(layout.dbu)
+        xs = []
+        ys = []
+        for index in layout.layer_indexes():
+            if layout.get_info(index).layer == 235:
+                continue
+            for shape in db.Region(top.begin_shapes_rec(index)).each():
+                centre = shape.bbox().center()
+                xs.append(centre.x * layout.dbu)
+                ys.append(centre.y * layout.dbu)
+        if not xs:
+            raise SystemExit(f"{clip}: no shape")
+        xs.sort()
+        ys.sort()
+        middle = db.DPoint(xs[len(xs) // 2], ys[len(ys) // 2])
         columns = math.ceil(die.width() / args.window - 1e-9)
         rows = math.ceil(die.height() / args.window - 1e-9)
-        column = math.floor(box.center().x / (die.width() / columns))
-        row = math.floor(box.center().y / (die.height() / rows))
+        column = math.floor(middle.x / (die.width() / columns))
+        row = math.floor(middle.y / (die.height() / rows))
         drawn.add((column, row))
         covered.setdefault((column, row), []).append(folder)
     if len(drawn) != len(clips):

@@ -42,7 +42,7 @@ involves the SRAMs rests on their abstract views (typical timing only, power an 
 | Four neighbors within 4 ((24/L + 1) 816 + 64) cycles | 16,476 cycles against 16,576 at L = 6 (margin 100) | bench run `workload` |
 | Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.48%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `closure` |
 | Power (no target) | 57.2 mW at TT on the workload, 38.5 mW of it in the SRAMs; estimate | run `closure` |
-| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on the sampled windows, lvs clean | runs `closure`, `drc_windows` |
+| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on three draws of 62 windows (133 of the L's 258), lvs clean | run `closure` |
 | Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`; each model within 0.24 ps optimistic and 0.90 ps pessimistic of flat timing, reset bounds within 0.03 ps; the abstract leaves the notch free | runs `closure`, `handoff_views` |
 | Bit-exact against the reference model | every report, profile word read and residual summary in the bench runs; gate-level runs of the final netlist pass | bench, gatesim |
 
@@ -75,8 +75,9 @@ Open:
   change nothing at the ports in any bench run. Four of them are proved so by `make mutant-proofs`, and the
   proofs of the other three (the reciprocal in `seq_gen`, `below_kept` and `report_below`) stay undecided after
   600 s each, so they are misses (run `bench_mutants_coverage`).
-- The drc check runs on 62 of the die's 306 windows a draw; the draws on this outline cover 62 (24%) of the
-  L's 258 windows together, and the rest were not checked (run `closure`).
+- The drc check runs on 62 of the die's 306 windows a draw; three draws on the final layout (the default and
+  seeds 2 and 3) passed and cover 133 of the L's 258 windows together (52%), and the rest were not checked
+  (run `closure`).
 - The command's rtl check rests the next states of 1,481 of 8,819 registers on random simulation; the
   equivalence proofs (synthesis netlist against the routed one, and the project's own of the routed netlist
   against the RTL) are complete.
