@@ -197,7 +197,8 @@ check-feed-points: $(BUILD)/feed_points.toml
 # SIGN-OFF
 # Every stage from the RTL to the GDS, the whole sign-off run in both modes at SS, TT and FF, then the
 # project's own checks on the routed netlist and the hand-off views. The own checks run whatever the verdict, and make fails if any
-# part failed. RECORD=1 renews runs/signoff.csv, and RELEASE=1 applies the release bars.
+# part failed. RECORD=1 renews runs/signoff.csv. RELEASE=1 applies the release bars, which compare the figures with
+# that record, so the two go in separate runs.
 signoff: gds route check-feed-points
 	@mkdir -p $(CHECKS)
 	status=0; \

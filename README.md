@@ -126,11 +126,11 @@ must fail. It takes about 12 minutes on 8 threads.
 rebuilds every stage from the RTL to the GDS (`build/final/cli_rsrp.gds`, from `build/place/13_eco.def`), runs
 `signoff run signoff/cli_rsrp.toml` in full, and then the floorplan, scan shift, reset and equivalence checks on
 the routed netlist and the hand-off views with their check. It fails if any part fails, and takes about 40
-minutes on 8 threads. `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` applies the release bars, under
-which nothing may be open. Single stages: `make place`, `make cts`, `make route` (with routed timing reports at
-SS, TT and FF on the extraction that sign-off makes), `make gds`, `make feed-points` (regenerates
-`signoff/feed_points.toml` from the grid) and `make picture` (draws `doc/layout.png` and
-`runs/layout_routed.png`).
+minutes on 8 threads. `RECORD=1` renews `runs/signoff.csv`. `RELEASE=1` applies the release bars, under which
+nothing may be open and the figures must match the recorded ones, so the two go in separate runs. Single
+stages: `make place`, `make cts`, `make route` (with routed timing reports at SS, TT and FF on the extraction
+that sign-off makes), `make gds`, `make feed-points` (regenerates `signoff/feed_points.toml` from the grid) and
+`make picture` (draws `doc/layout.png` and `runs/layout_routed.png`).
 
 ### Hand-off views
 
