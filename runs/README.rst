@@ -189,3 +189,11 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - SIGNOFF PASS; drc 0 on 62 windows, lvs clean
      - 53.0% at first placement
+   * - `release_1_0 <release_1_0.rst>`_, clean clone of commit 68b04ea, make signoff RELEASE=1
+     - release sign-off, own checks and hand-off views
+     - +53.4
+     - 0
+     - +6.6 (FF)
+     - 0
+     - SIGNOFF PASS under the release bars; drc 0 on 62 windows, lvs clean
+     - 53.0% at first placement

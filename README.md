@@ -21,36 +21,40 @@ step, and their versions, is described in `tools/`.
 
 ## Targets and results
 
-The figures come from `make signoff RECORD=1` on a clean clone of commit e71ff19 (run `closure`), which
-rebuilt every stage from the RTL to the GDS, ran the whole sign-off in both modes at SS, TT and FF on extracted
-parasitics, and then the project's own checks and the hand-off views with their check. Every figure that
+This is release 1.0 of the block. The figures come from `make signoff RELEASE=1` on a clean clone of commit
+68b04ea (run `release_1_0`), which rebuilt every stage from the RTL to the GDS, ran the whole sign-off under the
+release bars in both modes at SS, TT and FF on extracted parasitics, and then the project's own checks and the
+hand-off views with their check. They are equal to those of the closing run on commit e71ff19 (run `closure`),
+whose record gives the paths behind them; the routed DEF and GDS of the two runs are the same. Every figure that
 involves the SRAMs rests on their abstract views (typical timing only, power an estimate) and is an estimate.
 
 | Target (requirements) | Result | Record |
 |---|---|---|
-| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met: WNS +53.4 ps at SS (TT +220.9 ps, FF +269.4 ps); scan shift at 100 MHz +714.8 ps; estimate on SRAM paths | run `closure` |
-| Hold at SS and FF, 10 ps uncertainty | met: SS +20.9 ps, TT +11.6 ps, FF +6.6 ps, in both modes; estimate on SRAM paths | run `closure` |
-| Clock-pin slew at most 60 ps (sign-off at TT; the flow's report at every corner) | 23.7 ps at TT (sign-off); 44.9 ps at SS, 22.9 ps at FF (flow's report, on sign-off's extraction) | runs `closure`, `flow_timer` |
-| Port registers within 30 ps of the mean clock arrival | 8.4 ps at SS (`clk`), under 4 ps (`hclk`) | run `closure` |
-| Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; sdc, constrained and exceptions pass | run `closure` |
-| SLVT at most 25% of cells | 5.9% of logic cells at first placement, 5.2% of the 62,230 routed cells | floorplan check, run `closure` |
+| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met: WNS +53.4 ps at SS (TT +220.9 ps, FF +269.4 ps); scan shift at 100 MHz +714.8 ps; estimate on SRAM paths | runs `release_1_0`, `closure` |
+| Hold at SS and FF, 10 ps uncertainty | met: SS +20.9 ps, TT +11.6 ps, FF +6.6 ps, in both modes; estimate on SRAM paths | runs `release_1_0`, `closure` |
+| Clock-pin slew at most 60 ps (sign-off at TT; the flow's report at every corner) | 23.7 ps at TT (sign-off); 44.9 ps at SS, 22.9 ps at FF at register and SRAM clock pins (flow's report, on sign-off's extraction); clock gate inputs up to 69.0 ps at SS (open item) | runs `release_1_0`, `flow_timer` |
+| Port registers within 30 ps of the mean clock arrival | 8.4 ps at SS (`clk`), under 4 ps (`hclk`) | runs `release_1_0`, `closure` |
+| Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; sdc, constrained and exceptions pass | runs `release_1_0`, `closure` |
+| SLVT at most 25% of cells | 5.9% of logic cells at first placement, 5.2% of the 62,230 routed cells | floorplan check, run `release_1_0` |
 | Starting utilization 53%, outline fixed at RTL freeze | 53.00% of the L at the first placement of the scan netlist; outline goal 27,823 um2 (27,750 to 27,900) | floorplan check, goals, run `outline_53` |
 | Signals on M1 to M7, M8 and M9 for power | signals and clocks on M2 to M7; M7 also has supply straps | routing check, run `first_route` |
-| About 50,000 cells, L of 6, 8 or 12 | L = 6; 55,862 logic cells from synthesis, 62,230 placed cells after the tree and repair | runs `synthesis_lanes`, `closure` |
-| Accumulator loop in one cycle | RTL assertion, holds in every bench run; the loop's paths have +60 ps or more at SS | bench, run `closure` |
+| About 50,000 cells, L of 6, 8 or 12 | L = 6; 55,862 logic cells from synthesis, 62,230 placed cells after the tree and repair | runs `synthesis_lanes`, `release_1_0` |
+| Accumulator loop in one cycle | RTL assertion, holds in every bench run; at SS the loop has +156.8 ps and every path into the accumulators +126 ps or more | bench, run `closure` |
 | Residual read to write-back at most 8 cycles | exactly 5 cycles, RTL assertion | bench |
 | Four neighbors within 4 ((24/L + 1) 816 + 64) cycles | 16,476 cycles against 16,576 at L = 6 (margin 100) | bench run `workload` |
-| Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.48%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `closure` |
-| Power (no target) | 57.2 mW at TT on the workload, 38.5 mW of it in the SRAMs; estimate | run `closure` |
-| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on three draws of 62 windows (133 of the L's 258), lvs clean | run `closure` |
-| Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`; each model within 0.24 ps optimistic and 0.90 ps pessimistic of flat timing, reset bounds within 0.03 ps; the abstract leaves the notch free | runs `closure`, `handoff_views` |
+| Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.48%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | runs `release_1_0`, `closure` |
+| Power (no target) | 57.2 mW at TT on the workload, 38.5 mW of it in the SRAMs; estimate | runs `release_1_0`, `closure` |
+| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on three draws of 62 windows (133 of the L's 258), lvs clean | runs `release_1_0`, `closure` |
+| Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`; each model within 0.24 ps optimistic and 0.90 ps pessimistic of flat timing, reset bounds within 0.03 ps; the abstract leaves the notch free | runs `release_1_0`, `handoff_views` |
 | Bit-exact against the reference model | every report, profile word read and residual summary in the bench runs; gate-level runs of the final netlist pass | bench, gatesim |
 
 ## Status
 
-The design is signed off at its targets: `make signoff RECORD=1` on a clean clone of commit e71ff19 gave SIGNOFF
-PASS in both modes at SS, TT and FF, and the floorplan, scan shift, reset, equivalence and view checks passed on
-the routed netlist and the hand-off views (run `closure`). `signoff/pending` is empty.
+The design is signed off at its targets and released as 1.0: `make signoff RELEASE=1` on a clean clone of commit
+68b04ea gave SIGNOFF PASS under the release bars, with nothing open, in both modes at SS, TT and FF, and the
+floorplan, scan shift, reset, equivalence and view checks passed on the routed netlist and the hand-off views
+(run `release_1_0`). `signoff/pending` is empty. The hand-off views and the commands that build them are listed
+under Building and testing, and chip integration is described in `doc/integration.rst`.
 
 Closed:
 
@@ -60,8 +64,10 @@ Closed:
   default mutant draw catches 28 of 30 and 18 of 20 (run `bench_mutants_coverage`).
 - Synthesis, the L floorplan at 53.0%, SRAM rows and pins, the power grid, taps, scan swap, 16 chains stitched
   by location, fenced global placement, detailed placement, clock trees for `clk` and `hclk` with a trunk into
-  the lanes, global and detailed routing on M2 to M7, repair on extracted parasitics, the GDS, and the hand-off
-  views, checked against flat timing and against damaged copies (`make check-views`).
+  the lanes, global and detailed routing on M2 to M7, repair on extracted parasitics, and the GDS.
+- The hand-off views: an abstract of the L that leaves the notch free with the M9 straps as supply pins, timing
+  models with the resets as asynchronous pins and the top's constraint file for their bounds and derate, all
+  checked against flat timing and the routed DEF and against eight damaged copies (`make check-views`).
 - The flow's routed repair and reports time as sign-off does, within 0.3 ps at SS, TT and FF (run
   `flow_timer`).
 - The whole sign-off in both modes, and the project's own checks on the routed netlist.
