@@ -7,8 +7,8 @@ buffer in the notch of the copy's L. These notes give what chip integration need
 registers are described in the interface description (CLI SRS-RSRP engine interface), and the function in the
 engine specification (CLI SRS-RSRP engine specification).
 
-Figures are from the closing sign-off run of the final layout (run ``closure``, commit e71ff19), unless a line
-names another run. Every figure that involves the SRAMs (their timing, power and the IR drop) rests on the
+Figures are from the closing sign-off run of the final layout (run ``closure``, commit e71ff19), which the
+release run repeated with the same figures (run ``release_1_0``), unless a line names another run. Every figure that involves the SRAMs (their timing, power and the IR drop) rests on the
 abstract SRAM views, which have typical timing only and no power of their own, and is an estimate.
 
 Views
@@ -36,7 +36,7 @@ check-views`` reads them back.
    * - ``cli_rsrp.sdc``, ``cli_rsrp_shift.sdc``
      - the block's constraints in functional and shift mode
    * - ``cli_rsrp_top.sdc``
-     - the reset bounds that the top reads beside each model (see Resets)
+     - the reset bounds and the models' derate, which the top reads beside each model (see Resets)
 
 The models are written without the inputs' driving cell, so that the top's own drivers are counted once. Their
 setup, hold and recovery values include the block's 5% on-chip variation, but their delay arcs do not, so the
