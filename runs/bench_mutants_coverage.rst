@@ -157,9 +157,11 @@ the lanes' pass pipeline. With the sequencer, the peak unit's control, the lane 
 the ingress and the configuration kept, the engine was still widening its frames after 600 s (frame 49 and frame
 24). For the reciprocal the data registers of the sequence generator, the despread, the lanes and the
 regeneration must be kept apart, since they carry different values while no tone is valid, and the engine made
-no visible progress on 3,919 registers in 600 s. These three rest on the RTL argument alone. Their values differ
-only in cycles where no tone is valid or no result is taken, and the side by side runs over the 12 bench runs
-found no port that differed.
+no visible progress on 3,919 registers in 600 s. The three were run again with an hour each (``PROOF_SECONDS=3600
+tests/formal/prove_mutant.sh NAME``, on the RTL of commit 68b04ea, one core each), and all three ended undecided
+again: ``below_kept`` at frame 24, ``report_below`` at frame 63, and the reciprocal without a frame reported.
+These three rest on the RTL argument alone. Their values differ only in cycles where no tone is valid or no
+result is taken, and the side by side runs over the 12 bench runs found no port that differed.
 
 The draw counts are unchanged, since no test or RTL changed and the sign-off command counts a mutant as proved
 only by its own proof, which stays undecided on these seven after its minute. The draws ran on the RTL and bench
