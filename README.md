@@ -80,7 +80,7 @@ Open:
 - A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar. Its seven survivors
   change nothing at the ports in any bench run. Four of them are proved so by `make mutant-proofs`, and the
   proofs of the other three (the reciprocal in `seq_gen`, `below_kept` and `report_below`) stay undecided after
-  600 s each, so they are misses (run `bench_mutants_coverage`).
+  an hour each, so they are misses (run `bench_mutants_coverage`).
 - The drc check runs on 62 of the die's 306 windows a draw; three draws on the final layout (the default and
   seeds 2 and 3) passed and cover 133 of the L's 258 windows together (52%), and the rest were not checked
   (run `closure`).
