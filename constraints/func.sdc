@@ -4,6 +4,12 @@ create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# CLOCK TREE TRANSITION
+# Every pin of both trees, gates and SRAM clock pins included, at every corner. The 60 ps is the limit that
+# sign-off holds the kit's clock pins to at the typical corner.
+set_max_transition 60 -clock_path [get_clocks clk]
+set_max_transition 60 -clock_path [get_clocks hclk]
+
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -190,6 +190,12 @@ Clock gates are ICG cells behind ``clock_gate``, one for each lane, the sequence
 peak unit, the ingress and the configuration banks. Their test enable is ``scan_en``. Every clock gate opens
 while its own domain is in reset, so a synchronous reset reaches flops behind a closed gate.
 
+Both clock networks are held to a transition of 60 ps at every pin, at every corner and in both modes. That
+covers the trunk and tree buffers, the clock gates, the SRAM buffers and the clock pins of registers and SRAMs,
+and each mode's constraints state it as ``set_max_transition -clock_path`` on ``clk`` and ``hclk``. The 60 ps is
+the bound that sign-off applies to the kit's clock pins at the typical corner. We hold it at the slow corner
+too, where the edges are slowest, and the tree is built to meet it there.
+
 A compute reset sets the tag and the symbol count to 0 at once, which changes several Gray bits together. The
 extra ``hclk`` stage lets the synchronized reset view force them to 0 before such a jump can be read, so both read
 0 while the compute domain is seen in reset.

@@ -71,9 +71,9 @@ puts "trunk: [llength $trunk_cells] buffers at x $trunk_x um from y $trunk_botto
 
 # TREES
 # Built from the clock ports, so that the branches behind the clock gates are balanced against the free ones,
-# which a list of nets to build on would not do. The trunk stays as placed. Clock pins must see
-# 60 ps of slew at the typical corner: the tree aims at that limit at the slow corner, and its skew is held to
-# the 30 ps that registers on port paths may stand from the mean.
+# which a list of nets to build on would not do. The trunk stays as placed. The constraints hold every pin of
+# the clock networks to 60 ps at every corner. The builder aims at the register pins alone, at the slow
+# corner, and its skew is held to the 30 ps that registers on port paths may stand from the mean.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx12f_ASAP7_75t_L -no_inverters -max_sink_slew 60 -max_skew 30
 
@@ -128,6 +128,48 @@ foreach entry $sram_clocks {
         -location [list [expr {$x + $side}] $y] -buffer_name sram_clock -net_name sram_clock
     puts "$sram clock from the parent of [$best getName] ([[$best getMaster] getName]), [format %.1f $distance] um away"
 }
+
+# TREE SLEW
+# The builder takes the constraints' clock-path limit for its upper nets and the clock gates on them, but the
+# SRAM buffers hung on afterwards weigh on nets that it sized without them, and each drives a 25 fF clock pin.
+# Without this step their pins saw up to 88 ps at the slow corner. Every buffer that drives a pin over 4/5 of
+# the 60 ps goes up a size, and is checked again, until none is over or the largest size is reached.
+source flow/clock_pins.tcl
+set tree_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+                    BUFx24_ASAP7_75t_L}
+set slew_aim 48.0
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set drivers [dict create]
+    foreach clock [all_clocks] {
+        foreach entry [clock_network_pins [get_name $clock]] {
+            set pin [lindex $entry 0]
+            if {[get_property $pin slew_max] <= $slew_aim} {
+                continue
+            }
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+            } else {
+                set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            }
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+        set size [lsearch $tree_sizes [get_property [get_cells $name] ref_name]]
+        if {$size >= 0 && $size < [llength $tree_sizes] - 1 && ![[$block findInst $name] isDoNotTouch]} {
+            replace_cell [get_cells $name] [lindex $tree_sizes [expr {$size + 1}]]
+            incr resized
+        }
+    }
+    puts "tree slew round $round: [dict size $drivers] drivers over $slew_aim ps, $resized sized up"
+    if {!$resized} {
+        break
+    }
+}
+estimate_parasitics -placement
+puts [clock_slew_line $slew_aim]
 
 # PORT BUDGETS
 # Port delays count from the mean arrival of the built tree, so the constraints are read again.
