@@ -12,7 +12,7 @@ SYNTH := $(BUILD)/synth
 PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route gds views check-views check-views-bad signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
+.PHONY: synth floorplan place cts route gds views check-views check-views-bad check-clock-slew check-clock-slew-bad signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
     picture mutant-proofs FORCE
 .DELETE_ON_ERROR:
 
@@ -73,9 +73,9 @@ place: $(PLACE)/timing_ss.txt $(PLACE)/timing_ff.txt
 
 # CLOCK TREE
 # Trees, port budgets from the built tree, and setup and hold repair at both corners, from the placed stage.
-$(eval $(call layout_stage,10_cts,clock_tree,$(PLACE)/9_placed.odb,flow/corners.tcl))
+$(eval $(call layout_stage,10_cts,clock_tree,$(PLACE)/9_placed.odb,flow/corners.tcl flow/clock_pins.tcl))
 
-$(PLACE)/timing_cts.txt: $(PLACE)/10_cts.odb flow/corners.tcl flow/report_clock_tree.tcl flow/region_boxes.tcl
+$(PLACE)/timing_cts.txt: $(PLACE)/10_cts.odb flow/corners.tcl flow/report_clock_tree.tcl flow/region_boxes.tcl flow/clock_pins.tcl
 	$(call report_layout,$(PLACE),$(PLACE)/10_cts.odb,report_clock_tree,SS)
 
 cts: $(PLACE)/timing_cts.txt
@@ -98,7 +98,7 @@ $(PLACE)/%.spef: $(PLACE)/%.odb flow/extract.tcl
 $(eval $(call layout_stage,13_eco,eco,$(PLACE)/12_route.odb,flow/corners.tcl $(PLACE)/12_route.spef))
 $(PLACE)/13_eco.sha: $(PLACE)/12_route.spef
 
-$(PLACE)/timing_route_%.txt: $(PLACE)/13_eco.odb $(PLACE)/13_eco.spef flow/report_route.tcl $(SESSION_FILES)
+$(PLACE)/timing_route_%.txt: $(PLACE)/13_eco.odb $(PLACE)/13_eco.spef flow/report_route.tcl flow/clock_pins.tcl $(SESSION_FILES)
 	$(call report_layout,$(PLACE),$(PLACE)/13_eco.odb,report_route,$(shell echo $* | tr a-z A-Z))
 
 route: $(PLACE)/timing_route_ss.txt $(PLACE)/timing_route_tt.txt $(PLACE)/timing_route_ff.txt
@@ -181,6 +181,39 @@ check-views-bad: views $(CHECKS)/views_flat_ss.tsv
 	@$(call view_case,views_bad_supply,^FAIL abstract_supply: .*VSS missing)
 	@$(call view_case,views_bad_access,^FAIL abstract_access: ([0-9]+) of \1 pins)
 
+# CLOCK TREE SLEW
+# The slew at every pin of both clock networks, at SS, TT and FF in both modes, on the final netlist and its
+# extracted SPEF, against the clock-path transition limit of the mode's constraints. Each run must pass for
+# both clocks. Two damaged runs at SS in functional mode must fail and name the pin: a limit below the worst
+# pin, and the profile SRAM's clock buffer swapped for the smallest buffer.
+CLOCK_SLEW_RUNS := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(corner)_$(mode)))
+CLOCK_SLEW_INPUTS := $(PLACE)/13_eco.spef scripts/check_clock_slew.tcl flow/clock_pins.tcl constraints/func.sdc constraints/shift.sdc
+
+clock_slew_run = CORNER=$(1) MODE=$(2) TABLE=$(3) NETLIST=$(PLACE)/13_eco.v SPEF=$(PLACE)/13_eco.spef $(PIN) sta -no_splash -exit \
+    scripts/check_clock_slew.tcl
+
+$(CHECKS)/clock_slew_%.txt: $(CLOCK_SLEW_INPUTS)
+	@mkdir -p $(CHECKS)
+	$(call clock_slew_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CHECKS)/clock_slew_$*.tsv) \
+	    > $@.log 2>&1; echo "exit $$?" >> $@.log
+	grep -E '^(PASS|FAIL|OVER|worst|arrival|exit)' $@.log > $@
+
+check-clock-slew: $(foreach run,$(CLOCK_SLEW_RUNS),$(CHECKS)/clock_slew_$(run).txt)
+	@status=0; for run in $(CLOCK_SLEW_RUNS); do \
+	    grep -E '^(PASS|FAIL)' $(CHECKS)/clock_slew_$$run.txt; \
+	    test $$(grep -c '^PASS clock_slew' $(CHECKS)/clock_slew_$$run.txt) -eq 2 || status=1; \
+	    grep -q '^exit 0' $(CHECKS)/clock_slew_$$run.txt || status=1; \
+	done; test $$status -eq 0
+
+check-clock-slew-bad: $(CLOCK_SLEW_INPUTS) tests/cases/clock_slew_weak_branch.tcl
+	@mkdir -p $(CHECKS)
+	! env LIMIT=40 $(call clock_slew_run,SS,func,$(CHECKS)/clock_slew_low_limit.tsv) > $(CHECKS)/clock_slew_low_limit.txt 2>&1
+	grep -E '^FAIL clock_slew SS func clk: [0-9]+ pins over 40 ps, worst [0-9.]+ ps at \S+' $(CHECKS)/clock_slew_low_limit.txt
+	! env DAMAGE=tests/cases/clock_slew_weak_branch.tcl $(call clock_slew_run,SS,func,$(CHECKS)/clock_slew_weak_branch.tsv) \
+	    > $(CHECKS)/clock_slew_weak_branch.txt 2>&1
+	grep -E '^FAIL clock_slew SS func clk' $(CHECKS)/clock_slew_weak_branch.txt
+	grep -E '^OVER SS func clk [0-9.]+ ps at u_profile_store.u_sram.u_macro/clk ' $(CHECKS)/clock_slew_weak_branch.txt
+
 # FEED POINTS
 # Where the modem's grid lands on the M9 straps, for the IR drop. The committed copy is generated from the
 # routed DEF by make feed-points, and sign-off stops if it no longer matches the grid.
@@ -209,6 +242,7 @@ signoff: gds route check-feed-points
 	$(MAKE) check-scan check-reset NETLIST_STAGE=13_eco || status=1; \
 	$(MAKE) $(BUILD)/equivalence_routed/pass || status=1; \
 	$(MAKE) check-views check-views-bad || status=1; \
+	$(MAKE) -j 6 check-clock-slew check-clock-slew-bad || status=1; \
 	test $$status -eq 0
 
 # CHECKS

@@ -21,23 +21,10 @@ foreach corner {SS FF} {
 }
 
 # CLOCK SLEW
-# The largest transition at a register or SRAM clock pin, over both corners, which is the slow one's.
-set clock_pins [concat [all_registers -clock_pins] [get_pins -hierarchical */clk -filter "direction == input"]]
-set worst 0.0
-set where ""
-set over 0
-foreach pin $clock_pins {
-    set slew [get_property $pin slew_max]
-    if {$slew > 60.0} {
-        incr over
-    }
-    if {$slew > $worst} {
-        set worst $slew
-        set where [get_full_name $pin]
-    }
-}
+# Every pin of both clock networks, over both corners, which is the slow one's, against the constraints' limit.
+source flow/clock_pins.tcl
 set channel [open $report a]
-puts $channel "clock slew [format %.1f $worst] at $where, $over of [llength $clock_pins] clock pins over 60 ps"
+puts $channel [clock_slew_line 60.0]
 close $channel
 
 report_checks -path_delay max -group_path_count 10 -format end -corner SS >> $report

@@ -20,22 +20,9 @@ foreach side {max min} {
 }
 
 # CLOCK SLEW
-# The largest transition at a register or SRAM clock pin. Sign-off holds it to 60 ps at the typical corner.
-set worst 0.0
-set where ""
-set over 0
-set clock_pins [concat [all_registers -clock_pins] [get_pins -hierarchical */clk -filter "direction == input"]]
-foreach pin $clock_pins {
-    set slew [get_property $pin slew_max]
-    if {$slew > 60.0} {
-        incr over
-    }
-    if {$slew > $worst} {
-        set worst $slew
-        set where [get_full_name $pin]
-    }
-}
-puts $channel "$corner clock slew [format %.1f $worst] at $where, $over of [llength $clock_pins] clock pins over 60 ps"
+# Every pin of both clock networks against the constraints' limit.
+source flow/clock_pins.tcl
+puts $channel "$corner [clock_slew_line 60.0]"
 close $channel
 
 report_clock_skew -setup -digits 1 >> $report
