@@ -197,3 +197,11 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - SIGNOFF PASS under the release bars; drc 0 on 62 windows, lvs clean
      - 53.0% at first placement
+   * - `clock_slew <clock_slew.rst>`_, commit 838ba64, make route, make check-clock-slew and partial sign-off
+     - detailed route and repair on extracted wires, sign-off timing, layout and logic checks
+     - +46.0 (sign-off)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - not run; every clock network pin within 60 ps at SS, TT and FF
+     - 53.0% at first placement

@@ -1,4 +1,5 @@
 import argparse
+import json
 import glob
 import math
 import os
@@ -10,10 +11,12 @@ import klayout.db as db
 # the median of its shapes' centres.
 parser = argparse.ArgumentParser()
 parser.add_argument("--window", type=float, default=10.0, help="largest window side in um")
+parser.add_argument("--json", help="also write each folder's windows and the L's windows to this file")
 parser.add_argument("folders", nargs="+")
 args = parser.parse_args()
 
 covered = {}
+drawn_by_folder = {}
 die = None
 for folder in args.folders:
     clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
@@ -54,6 +57,7 @@ for folder in args.folders:
         covered.setdefault((column, row), []).append(folder)
     if len(drawn) != len(clips):
         raise SystemExit(f"{folder}: {len(clips)} windows fall on {len(drawn)} grid places")
+    drawn_by_folder[folder] = sorted(drawn)
     print(f"{folder}: {len(clips)} windows")
 
 # A window belongs to the L unless it lies wholly in the notch.
@@ -73,3 +77,6 @@ print(f"windows drawn together: {len(covered)} of the L's {len(windows_of_l)} ({
 for (column, row), folders in sorted(covered.items()):
     if len(folders) > 1:
         print(f"window ({column}, {row}) drawn {len(folders)} times")
+if args.json:
+    with open(args.json, "w") as channel:
+        json.dump({"l": sorted(windows_of_l), "drawn": drawn_by_folder}, channel)
