@@ -12,7 +12,7 @@ SYNTH := $(BUILD)/synth
 PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route gds views check-views check-views-bad check-clock-slew check-clock-slew-bad signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
+.PHONY: synth floorplan place cts route gds views check-views check-views-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
     picture mutant-proofs FORCE
 .DELETE_ON_ERROR:
 
@@ -213,6 +213,25 @@ check-clock-slew-bad: $(CLOCK_SLEW_INPUTS) tests/cases/clock_slew_weak_branch.tc
 	    > $(CHECKS)/clock_slew_weak_branch.txt 2>&1
 	grep -E '^FAIL clock_slew SS func clk' $(CHECKS)/clock_slew_weak_branch.txt
 	grep -E '^OVER SS func clk [0-9.]+ ps at u_profile_store.u_sram.u_macro/clk ' $(CHECKS)/clock_slew_weak_branch.txt
+
+# DRC DRAWS
+# The deck runs on 62 of the die's 306 windows a draw. These seeds, with the default draw of make signoff, were
+# chosen so that together they reach every window of the L that any of 70 probed draws placed. Each draw runs
+# on the final GDS in a folder of its own, and scripts/drc_windows.py counts the windows of the L that the
+# passing draws cover. Not part of CI: a draw takes about 9 minutes on 4 cores.
+DRC_SEEDS := 2 4 5 6 7 10 15 18 21 23 24 32 36 37 39 42 43 44 45 48 51 52 56 59
+DRC_CORES ?= 4
+
+$(BUILD)/drc/seed%/pass: $(FINAL)/cli_rsrp.gds
+	@mkdir -p $(BUILD)/drc
+	$(SIGNOFF) run signoff/cli_rsrp.toml -j $(DRC_CORES) --only drc --seed $* --out $(BUILD)/drc/seed$* \
+	    > $(BUILD)/drc/seed$*.txt 2>&1 || { tail -20 $(BUILD)/drc/seed$*.txt; exit 1; }
+	grep -E '^PASS +drc' $(BUILD)/drc/seed$*.txt
+	touch $@
+
+drc-draws: $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc/seed$(seed)/pass)
+	python3 scripts/drc_windows.py $(wildcard $(BUILD)/signoff/cli_rsrp/drc) $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc/seed$(seed)/drc) \
+	    | tee $(BUILD)/drc/windows.txt
 
 # FEED POINTS
 # Where the modem's grid lands on the M9 straps, for the IR drop. The committed copy is generated from the

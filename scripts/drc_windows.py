@@ -7,22 +7,27 @@ import os
 import klayout.db as db
 
 # The deck runs on windows of an even grid over the die's bounding box, at most 10 um a side. Each window's
-# clip carries the whole die's boundary, whole cells and a few long shapes from outside, so a window is told by
-# the median of its shapes' centres.
+# clip carries the whole die's boundary, the supply straps across it, whole cells and some wires from around
+# it. A window is told by the grid place that holds the centres of most of its short shapes. Where no place
+# holds half of them, as over an SRAM, where the clip's few shapes lie mostly in the places around it, or where
+# the place is taken by a larger clip of the same draw, the clip is left unplaced and counts for no window.
 parser = argparse.ArgumentParser()
 parser.add_argument("--window", type=float, default=10.0, help="largest window side in um")
 parser.add_argument("--json", help="also write each folder's windows and the L's windows to this file")
+parser.add_argument("--longest", type=float, default=2.0, help="longest shape that places a window, in um")
 parser.add_argument("folders", nargs="+")
 args = parser.parse_args()
 
 covered = {}
 drawn_by_folder = {}
+unplaced_clips = 0
 die = None
 for folder in args.folders:
     clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
     if not clips:
         raise SystemExit(f"no windows in {folder}")
     drawn = set()
+    unplaced = []
     for clip in clips:
         layout = db.Layout()
         layout.read(clip)
@@ -35,34 +40,38 @@ for folder in args.folders:
             die_dbu = layout.dbu
         elif die != boundary:
             raise SystemExit(f"{clip}: die {boundary} differs from {die}")
-        xs = []
-        ys = []
+        columns = math.ceil(die.width() / args.window - 1e-9)
+        rows = math.ceil(die.height() / args.window - 1e-9)
+        width = die.width() / columns
+        height = die.height() / rows
+        centred = {}
         for index in layout.layer_indexes():
             if layout.get_info(index).layer == 235:
                 continue
             for shape in db.Region(top.begin_shapes_rec(index)).each():
-                centre = shape.bbox().center()
-                xs.append(centre.x * layout.dbu)
-                ys.append(centre.y * layout.dbu)
-        if not xs:
+                box = shape.bbox().to_dtype(layout.dbu)
+                if max(box.width(), box.height()) > args.longest:
+                    continue
+                place = (min(columns - 1, math.floor(box.center().x / width)),
+                         min(rows - 1, math.floor(box.center().y / height)))
+                centred[place] = centred.get(place, 0) + 1
+        shapes = sum(centred.values())
+        if not shapes:
             raise SystemExit(f"{clip}: no shape")
-        xs.sort()
-        ys.sort()
-        middle = db.DPoint(xs[len(xs) // 2], ys[len(ys) // 2])
-        columns = math.ceil(die.width() / args.window - 1e-9)
-        rows = math.ceil(die.height() / args.window - 1e-9)
-        column = math.floor(middle.x / (die.width() / columns))
-        row = math.floor(middle.y / (die.height() / rows))
+        column, row = max(centred, key=lambda place: (centred[place], place))
+        if 2 * centred[(column, row)] < shapes:
+            unplaced.append(f"{os.path.basename(clip)} ({shapes} short shapes, at most {centred[(column, row)]} in one place)")
+            continue
+        if (column, row) in drawn:
+            unplaced.append(f"{os.path.basename(clip)} ({shapes} short shapes, in ({column}, {row}) with another clip)")
+            continue
         drawn.add((column, row))
         covered.setdefault((column, row), []).append(folder)
-    if len(drawn) != len(clips):
-        raise SystemExit(f"{folder}: {len(clips)} windows fall on {len(drawn)} grid places")
     drawn_by_folder[folder] = sorted(drawn)
-    print(f"{folder}: {len(clips)} windows")
+    unplaced_clips += len(unplaced)
+    print(f"{folder}: {len(clips)} windows, {len(unplaced)} unplaced" + (": " + ", ".join(unplaced) if unplaced else ""))
 
 # A window belongs to the L unless it lies wholly in the notch.
-width = die.width() / columns
-height = die.height() / rows
 windows_of_l = set()
 for column in range(columns):
     for row in range(rows):
@@ -73,7 +82,9 @@ outside = set(covered) - windows_of_l
 if outside:
     raise SystemExit(f"windows outside the L: {sorted(outside)}")
 print(f"windows drawn together: {len(covered)} of the L's {len(windows_of_l)} ({100 * len(covered) / len(windows_of_l):.0f}%), "
-      f"{columns * rows} in the bounding box")
+      f"{columns * rows} in the bounding box; {unplaced_clips} clips unplaced")
+missing = sorted(windows_of_l - set(covered))
+print(f"windows of the L not drawn or unplaced: {len(missing)}" + (f": {missing}" if missing else ""))
 for (column, row), folders in sorted(covered.items()):
     if len(folders) > 1:
         print(f"window ({column}, {row}) drawn {len(folders)} times")
