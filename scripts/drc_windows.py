@@ -7,14 +7,19 @@ import os
 import klayout.db as db
 
 # The deck runs on windows of an even grid over the die's bounding box, at most 10 um a side. Each window's
-# clip carries the whole die's boundary, the supply straps across it, whole cells and some wires from around
-# it. A window is told by the grid place that holds the centres of most of its short shapes. Where no place
-# holds half of them, as over an SRAM, where the clip's few shapes lie mostly in the places around it, or where
-# the place is taken by a larger clip of the same draw, the clip is left unplaced and counts for no window.
+# clip carries the whole die's boundary, the supply straps across it, the cells and wires within about 0.6 um
+# of the window, and at times one stray cell from elsewhere. A window is told by the grid place that the most
+# short shapes lie within 0.7 um of, which over an SRAM, where a window holds few shapes of its own, need not
+# be the place that holds most shape centres. A clip is left unplaced, and counts for no window, where two
+# places tie, where more than two cells' worth of short shapes lie away from the place, or where the place is
+# taken by another clip of the same draw.
 parser = argparse.ArgumentParser()
 parser.add_argument("--window", type=float, default=10.0, help="largest window side in um")
 parser.add_argument("--json", help="also write each folder's windows and the L's windows to this file")
 parser.add_argument("--longest", type=float, default=2.0, help="longest shape that places a window, in um")
+parser.add_argument("--halo", type=float, default=0.7, help="farthest that a clip's cells lie from its window, in um")
+parser.add_argument("--stray", type=int, default=64, help="most short shapes that may lie away from the window")
+parser.add_argument("--require-all", action="store_true", help="fail unless every window of the L is placed")
 parser.add_argument("folders", nargs="+")
 args = parser.parse_args()
 
@@ -44,7 +49,8 @@ for folder in args.folders:
         rows = math.ceil(die.height() / args.window - 1e-9)
         width = die.width() / columns
         height = die.height() / rows
-        centred = {}
+        near = {}
+        shapes = 0
         for index in layout.layer_indexes():
             if layout.get_info(index).layer == 235:
                 continue
@@ -52,18 +58,24 @@ for folder in args.folders:
                 box = shape.bbox().to_dtype(layout.dbu)
                 if max(box.width(), box.height()) > args.longest:
                     continue
-                place = (min(columns - 1, math.floor(box.center().x / width)),
-                         min(rows - 1, math.floor(box.center().y / height)))
-                centred[place] = centred.get(place, 0) + 1
-        shapes = sum(centred.values())
+                shapes += 1
+                for column in range(max(0, math.floor((box.left - args.halo) / width)),
+                                    min(columns - 1, math.ceil((box.right + args.halo) / width) - 1) + 1):
+                    for row in range(max(0, math.floor((box.bottom - args.halo) / height)),
+                                     min(rows - 1, math.ceil((box.top + args.halo) / height) - 1) + 1):
+                        near[(column, row)] = near.get((column, row), 0) + 1
         if not shapes:
             raise SystemExit(f"{clip}: no shape")
-        column, row = max(centred, key=lambda place: (centred[place], place))
-        if 2 * centred[(column, row)] < shapes:
-            unplaced.append(f"{os.path.basename(clip)} ({shapes} short shapes, at most {centred[(column, row)]} in one place)")
+        ranked = sorted(near.items(), key=lambda item: -item[1])
+        (column, row), count = ranked[0]
+        if len(ranked) > 1 and ranked[1][1] == count:
+            unplaced.append(f"{os.path.basename(clip)} ({shapes} short shapes, as near to ({column}, {row}) as to {ranked[1][0]})")
+            continue
+        if shapes - count > args.stray:
+            unplaced.append(f"{os.path.basename(clip)} ({shapes} short shapes, {shapes - count} away from ({column}, {row}))")
             continue
         if (column, row) in drawn:
-            unplaced.append(f"{os.path.basename(clip)} ({shapes} short shapes, in ({column}, {row}) with another clip)")
+            unplaced.append(f"{os.path.basename(clip)} ({shapes} short shapes, at ({column}, {row}) with another clip)")
             continue
         drawn.add((column, row))
         covered.setdefault((column, row), []).append(folder)
@@ -85,9 +97,13 @@ print(f"windows drawn together: {len(covered)} of the L's {len(windows_of_l)} ({
       f"{columns * rows} in the bounding box; {unplaced_clips} clips unplaced")
 missing = sorted(windows_of_l - set(covered))
 print(f"windows of the L not drawn or unplaced: {len(missing)}" + (f": {missing}" if missing else ""))
+if args.require_all and missing:
+    print(f"FAIL: {len(missing)} windows of the L are not covered")
 for (column, row), folders in sorted(covered.items()):
     if len(folders) > 1:
         print(f"window ({column}, {row}) drawn {len(folders)} times")
 if args.json:
     with open(args.json, "w") as channel:
         json.dump({"l": sorted(windows_of_l), "drawn": drawn_by_folder}, channel)
+if args.require_all and missing:
+    raise SystemExit(1)
