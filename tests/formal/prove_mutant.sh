@@ -64,6 +64,9 @@ python3 "$here/shared_miter.py" "$work/gold/registers.json" "$work/gate/register
     stat
     write_aiger miter.aig")
 
+# The strengthened proofs take the netlists from here.
+[ -z "${MITER_ONLY:-}" ] || exit 0
+
 # PROOF
 # The exit status tells a mutant found different (1) from an undecided proof (3) and a failed run (2).
 cd "$work"

@@ -98,7 +98,10 @@ def main(gold_path, gate_path, scope_path, target):
         shared[index] = (register, gold_d, [rename.get(b, b) for b in gate_d])
 
     # WHAT MUST AGREE
-    next_bit = offset * 2 + 1
+    # New bits start past the gate's moved bits, which can reach past twice the offset when the patch adds logic.
+    gate_bits = [net["bits"] for net in list(gate["netnames"].values()) + list(gate["ports"].values())]
+    gate_bits += [bits for cell in gate["cells"].values() for bits in cell["connections"].values()]
+    next_bit = max(offset * 2, offset + max(b for bits in gate_bits for b in bits if isinstance(b, int))) + 1
     flags = []
     for index, (register, gold_d, gate_d) in enumerate(shared):
         flags.append(check(cells, f"next{index}", gold_d, gate_d, next_bit + len(flags)))
