@@ -28,32 +28,32 @@ elaborate() {
 }
 
 # LEMMAS ON THE UNMUTATED DESIGN
-# With a scope of their own the lemmas are proved by ABC's pdr on the design with the other registers read
-# as free values, otherwise by k-induction on the whole design.
+# A lemma scope of its own reads the registers outside its keep lines as free values (the RTL paired with
+# itself, so nothing is kept apart) and may ask for a deeper induction.
 assume=""
 design=$work/miter.json
 if [ -n "$lemmas" ]; then
     elaborate "$here/invariants/$lemmas.sv" "$work/lemmas.json"
     gold=$work/gold/registers.json
     top=cli_rsrp
-    engine="smtbmc z3"
+    lemma_depth=3
     if [ -f "$here/invariants/$lemmas.scope" ]; then
         python3 "$here/shared_miter.py" "$gold" "$gold" "$here/invariants/$lemmas.scope" "$work/gold_local.json" \
             > "$work/gold_local.log"
         gold=$work/gold_local.json
         top=miter
-        engine="abc pdr"
+        lemma_depth=$(awk '$1 == "depth" { print $2 }' "$here/invariants/$lemmas.scope")
     fi
     python3 "$here/bind_checker.py" "$gold" $top "$work/lemmas.json" "$work/gold_lemmas.json"
     rm -rf "$work/lemmas"
     cat > "$work/lemmas.sby" <<SBY
 [options]
 mode prove
-depth ${LEMMA_DEPTH:-3}
+depth $lemma_depth
 timeout $seconds
 
 [engines]
-$engine
+smtbmc z3
 
 [script]
 read_json gold_lemmas.json
@@ -95,20 +95,20 @@ python3 "$here/bind_checker.py" "$design" miter "$work/checker.json" "$work/mite
     write_smt2 -wires equivalence.smt2")
 python3 "$here/abstract_multipliers.py" "$work/equivalence.smt2" "$work/equivalence_abstract.smt2"
 
-# The base case runs from the start of zeros, the step from any state that keeps every check for the depth.
+# The base case runs from the start of zeros, the step from any state that keeps every check for the depth. The
+# exit status tells a check that fails (1) from a time-out (3) and a failed run (2).
 depth=${PROOF_DEPTH:-2}
 for step in base induction; do
     option=""
     [ $step = base ] || option=-i
-    timeout "$seconds" yosys-smtbmc -s z3 --presat $option -t "$depth" \
+    timeout "$seconds" yosys-smtbmc -s z3 --presat --noprogress $option -t "$depth" \
         "$work/equivalence_abstract.smt2" > "$work/equivalence_$step.log" 2>&1 || true
     tail -n 2 "$work/equivalence_$step.log"
-    if ! grep -q "Status: PASSED" "$work/equivalence_$step.log"; then
+    if grep -q "Status: FAILED" "$work/equivalence_$step.log"; then
         grep -m 3 "Assert failed" "$work/equivalence_$step.log" || true
-        if [ $step = base ] && grep -q "Status: FAILED" "$work/equivalence_$step.log"; then
-            echo "FAILS $name on $mutant"
-            exit 1
-        fi
+        echo "FAILS in the $step step: $name on $mutant"
+        exit 1
+    elif ! grep -q "Status: PASSED" "$work/equivalence_$step.log"; then
         echo "UNDECIDED $name on $mutant"
         exit 3
     fi
