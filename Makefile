@@ -286,15 +286,29 @@ signoff-checks:
 
 # MUTANT PROOFS
 # Survivors of the second mutant draw that no test can reach, each proved equal to the RTL at the ports, and a
-# caught mutant that the same proof must find different. Not part of CI: the set takes about an hour.
+# caught mutant that the same proof must find different. The three that pdr left undecided are then proved with
+# lemmas of the unmutated design, each strengthened proof beside a bad input that it must not pass. Not part of
+# CI: the set takes about two hours.
 MUTANT_PROOFS := queue_pop_guard tone_length_load seq_q_load reciprocal_load below_kept_load report_below_load \
     stage_index_load
+STRENGTHENED_PROOFS := reciprocal_load below_kept_load report_below_load
+STRENGTHENED_SECONDS := 400
+STRENGTHENED_BAD_INPUTS := reciprocal_load:reciprocal_first_skip below_kept_load:below_kept_start \
+    report_below_load:report_below_above
 
 mutant-proofs:
 	@failed=0; for name in $(MUTANT_PROOFS); do \
 	    tests/formal/prove_mutant.sh $$name $(BUILD)/formal || failed=1; done; \
 	tests/formal/prove_mutant.sh stage_q_select $(BUILD)/formal; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the bad input stage_q_select was not found different"; failed=1; fi; \
+	for name in $(STRENGTHENED_PROOFS); do \
+	    PROOF_SECONDS=$(STRENGTHENED_SECONDS) tests/formal/prove_strengthened.sh $$name $$name \
+	        $(BUILD)/formal_strengthened || failed=1; done; \
+	for pair in $(STRENGTHENED_BAD_INPUTS); do \
+	    PROOF_SECONDS=$(STRENGTHENED_SECONDS) tests/formal/prove_strengthened.sh $${pair%%:*} $${pair##*:} \
+	        $(BUILD)/formal_strengthened; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "the bad input $${pair##*:} did not fail"; failed=1; fi; \
+	done; \
 	exit $$failed
 
 ci:
