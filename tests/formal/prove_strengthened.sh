@@ -14,7 +14,6 @@ checker=$here/invariants/$name.sv
 [ -f "$scope" ] && [ -f "$checker" ] || { echo "no scope or checker for $name" >&2; exit 2; }
 lemmas=$(awk '$1 == "lemmas" { print $2 }' "$scope")
 seconds=${PROOF_SECONDS:-600}
-export TMPDIR=/tmp
 
 # NETLISTS
 # The miter keeps apart what the checker names, whichever patch it is built from.
