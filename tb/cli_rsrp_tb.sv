@@ -1680,6 +1680,63 @@ module cli_rsrp_tb;
     $display("profile words read %0d", profile_words);
   endtask
 
+  // REGENERATION NEAR ITS CLAMP
+  // 408 full-scale tones, found by a search on the model, that drive the regenerated estimate of three kept
+  // taps to +54,734 at offset 100. A set bit stands for -32768 and a clear bit for +32767, and the same tones
+  // with every bit inverted give -54,734.
+  localparam bit [407:0] PEAK_TONES_I = 408'hbc01cb5263e7255660066bacc00cd559c0392ad9ffccaacc3066aa67fe36ad9c0f2552700e4aa4e039956cffffaa93c5a6b29a;
+  localparam bit [407:0] PEAK_TONES_Q = 408'hdf07929b303c6d5b381ccaa67039b56cffe2554c7f192b6600cda931fc6d54cffc694b3e7cd2963ff12aa63f9d2ad8ff8dea4e;
+
+  function automatic void estimate_range(int r, output longint lowest, output longint highest);
+    res_cfg_t c = board.model.active[r];
+    longint full;
+    longint z;
+    int theta;
+    lowest = 0;
+    highest = 0;
+    for (int n = 0; n < c.len; n++) begin
+      full = 0;
+      for (int k = 0; k < board.model.trace_kept_count[r]; k++) begin
+        theta = (((c.offset + board.model.trace_kept[r][k]) & 1023) * n) & 1023;
+        full += board.model.trace_h_i[r][k] * cli_rsrp_model::cosine(theta)
+              + board.model.trace_h_q[r][k] * cli_rsrp_model::sine(theta);
+      end
+      z = (full + 4096) >>> 13;
+      if (z < lowest)
+        lowest = z;
+      if (z > highest)
+        highest = z;
+    end
+  endfunction
+
+  task automatic test_estimate_peak();
+    config_set cfg = new();
+    tone_frame frames [$];
+    tone_frame frame;
+    longint lowest;
+    longint highest;
+    cfg.r[0] = '{en: 1'b1, start: 0, len: 408, u: 0, v: 0, ncs: 0, offset: 100};
+    commit(cfg);
+    for (int side = 0; side < 2; side++) begin
+      frame = new(408);
+      for (int k = 0; k < 408; k++) begin
+        frame.re[k] = (PEAK_TONES_I[k] ^ side[0]) ? -32768.0 : 32767.0;
+        frame.im[k] = (PEAK_TONES_Q[k] ^ side[0]) ? -32768.0 : 32767.0;
+      end
+      frames = '{frame};
+      send_frames(frames);
+      wait_quiet();
+      check_state($sformatf("estimate peak, side %0d", side));
+      estimate_range(0, lowest, highest);
+      $display("kept taps %0d, in-phase estimate from %0d to %0d, clamp at -524288 and 524287",
+               board.model.trace_kept_count[0], lowest, highest);
+      if (board.model.trace_kept_count[0] != 3 || board.model.trace_stages[0][2])
+        fail("estimate peak: three kept taps without the estimate clamp expected");
+      if (side == 0 ? highest < 54000 : lowest > -54000)
+        fail("estimate peak: the estimate stayed below 54,000");
+    end
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] id;
@@ -1747,6 +1804,7 @@ module cli_rsrp_tb;
       "cancel": test_cancel();
       "order": test_order();
       "profile": test_profile();
+      "estimate_peak": test_estimate_peak();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
