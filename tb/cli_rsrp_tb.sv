@@ -1681,8 +1681,8 @@ module cli_rsrp_tb;
   endtask
 
   // REGENERATION NEAR ITS CLAMP
-  // 408 full-scale tones, found by a search on the model, that drive the regenerated estimate of three kept
-  // taps to +54,734 at offset 100. A set bit stands for -32768 and a clear bit for +32767, and the same tones
+  // 408 full-scale tones, from tests/model/estimate_peak_search.py, that drive the regenerated estimate of
+  // three kept taps to +54,734 at offset 100. A set bit stands for -32768 and a clear bit for +32767, and the same tones
   // with every bit inverted give -54,734.
   localparam bit [407:0] PEAK_TONES_I = 408'hbc01cb5263e7255660066bacc00cd559c0392ad9ffccaacc3066aa67fe36ad9c0f2552700e4aa4e039956cffffaa93c5a6b29a;
   localparam bit [407:0] PEAK_TONES_Q = 408'hdf07929b303c6d5b381ccaa67039b56cffe2554c7f192b6600cda931fc6d54cffc694b3e7cd2963ff12aa63f9d2ad8ff8dea4e;
