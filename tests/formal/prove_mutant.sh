@@ -49,7 +49,16 @@ for side in gold gate; do
 done
 scope=$here/mutants/$name.scope
 [ -f "$scope" ] || scope=/dev/null
-python3 "$here/shared_miter.py" "$work/gold/registers.json" "$work/gate/registers.json" "$scope" \
+# A scope with the line "method taint" keeps one copy of the registers and a taint bit beside each. Signal
+# correspondence then merges the taint bits that always agree before the proof, which takes the 8,500
+# latches of such a miter down to about 1,100.
+builder=shared_miter.py
+reduce=""
+if grep -q '^method taint' "$scope"; then
+    builder=taint_miter.py
+    reduce="scorr; print_stats;"
+fi
+python3 "$here/$builder" "$work/gold/registers.json" "$work/gate/registers.json" "$scope" \
     "$work/miter.json" | tee "$work/miter_build.log"
 (cd "$work" && yosys -q -l miter.log -p "
     read_json miter.json
@@ -64,10 +73,13 @@ python3 "$here/shared_miter.py" "$work/gold/registers.json" "$work/gate/register
     stat
     write_aiger miter.aig")
 
+# The netlists take about 300 MB a proof and are not read again.
+rm -f "$work"/miter.json "$work"/gold/*.json "$work"/gate/*.json
+
 # PROOF
 # The exit status tells a mutant found different (1) from an undecided proof (3) and a failed run (2).
 cd "$work"
-timeout "${PROOF_SECONDS:-600}" yosys-abc -c "read_aiger miter.aig; strash; scleanup; print_stats; pdr; write_cex -a cex.aiw" \
+timeout "${PROOF_SECONDS:-600}" yosys-abc -c "read_aiger miter.aig; strash; scleanup; print_stats; $reduce pdr; write_cex -a cex.aiw" \
     > proof.log 2>&1 || true
 grep -E "^Property proved|^Output .* was asserted|miter" proof.log | tail -3
 if grep -q "^Property proved" proof.log; then
