@@ -285,16 +285,24 @@ signoff-checks:
 	    cat $(CHECKS)/signoff.txt; test $$status -eq 0 && ! grep -q 'SIGNOFF FAIL' $(CHECKS)/signoff.txt
 
 # MUTANT PROOFS
-# Survivors of the second mutant draw that no test can reach, each proved equal to the RTL at the ports, and a
-# caught mutant that the same proof must find different. Not part of CI: the set takes about an hour.
+# Survivors of the mutant draws that no test can reach, each proved equal to the RTL at the ports, and caught
+# mutants that the same proofs must find different. The bound on the regenerated estimate must hold for 16-bit
+# tones and fail for 17-bit ones. Not part of CI: the set takes about an hour and a half.
 MUTANT_PROOFS := queue_pop_guard tone_length_load seq_q_load reciprocal_load below_kept_load report_below_load \
-    stage_index_load
+    stage_index_load datapath_gate_open macro_read_reset
+MUTANT_BAD_INPUTS := stage_q_select product_first_inverted
 
 mutant-proofs:
+	@mkdir -p $(BUILD)/formal
 	@failed=0; for name in $(MUTANT_PROOFS); do \
 	    tests/formal/prove_mutant.sh $$name $(BUILD)/formal || failed=1; done; \
-	tests/formal/prove_mutant.sh stage_q_select $(BUILD)/formal; status=$$?; \
-	if [ $$status -ne 1 ]; then echo "the bad input stage_q_select was not found different"; failed=1; fi; \
+	for name in $(MUTANT_BAD_INPUTS); do \
+	    tests/formal/prove_mutant.sh $$name $(BUILD)/formal; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "the bad input $$name was not found different"; failed=1; fi; done; \
+	python3 tests/formal/regen_bound.py | tee $(BUILD)/formal/regen_bound.txt | tail -n 3; \
+	grep -q '^PASS' $(BUILD)/formal/regen_bound.txt || failed=1; \
+	python3 tests/formal/regen_bound.py --tone-bits 17 > $(BUILD)/formal/regen_bound_17.txt; \
+	grep '^FAIL' $(BUILD)/formal/regen_bound_17.txt || { echo "the bound held for 17-bit tones"; failed=1; }; \
 	exit $$failed
 
 ci:
