@@ -35,7 +35,9 @@ class Builder:
         return output[0] if width == 1 else output
 
     def any_of(self, bits):
-        bits = sorted(set(b for b in bits if b is not None))
+        if "1" in bits:
+            return "1"
+        bits = sorted(set(b for b in bits if isinstance(b, int)))
         if not bits:
             return None
         if len(bits) == 1:
@@ -47,10 +49,17 @@ class Builder:
         return self.cache[key]
 
     def both(self, a, b):
-        if a is None or b is None:
+        if a is None or b is None or not (isinstance(a, int) or a == "1") or not (isinstance(b, int) or b == "1"):
             return None
+        if a == "1" or b == "1":
+            return b if a == "1" else a
         return self.cell("$and", {"A": [a], "B": [b]},
                          {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1})
+
+    def invert(self, bit):
+        if not isinstance(bit, int):
+            return "0" if bit == "1" else "1"
+        return self.cell("$not", {"A": [bit]}, {"A_SIGNED": 0, "A_WIDTH": 1, "Y_WIDTH": 1})
 
     def pick(self, select, when_low, when_high):
         if when_low is None and when_high is None:
@@ -199,6 +208,16 @@ def main(gold_path, gate_path, scope_path, target):
             else:
                 picked = chosen if "1" in selects else taint_bit(pins["A"][index])
             result = builder.any_of([taint(selects), picked])
+        elif kind in ("$and", "$or"):
+            # A tainted input counts only where the other input lets it through: a 0 at an AND or a 1 at an
+            # OR fixes the output in both designs.
+            a, b = pins["A"][index], pins["B"][index]
+            taint_a, taint_b = taint_bit(a), taint_bit(b)
+            if kind == "$or":
+                a, b = builder.invert(a), builder.invert(b)
+            result = builder.any_of([builder.both(taint_a, taint_b),
+                                     builder.both(taint_a, builder.any_of([b, taint_b])),
+                                     builder.both(taint_b, builder.any_of([a, taint_a]))])
         else:
             result = builder.any_of([taint_bit(pins[pin][index]) for pin in ("A", "B") if pin in pins])
         cell_taint[key] = result
