@@ -289,7 +289,7 @@ signoff-checks:
 # mutants that the same proofs must find different. The bound on the regenerated estimate must hold for 16-bit
 # tones and fail for 17-bit ones. Not part of CI: the set takes about an hour and a half.
 MUTANT_PROOFS := queue_pop_guard tone_length_load seq_q_load reciprocal_load below_kept_load report_below_load \
-    stage_index_load datapath_gate_open macro_read_reset
+    stage_index_load datapath_gate_open macro_read_reset lane_tone_valid
 MUTANT_BAD_INPUTS := stage_q_select product_first_inverted
 
 mutant-proofs:
