@@ -61,12 +61,12 @@ copy that clamps the in-phase estimate at 2^15 fails the run at the first residu
 
 To show that no input reaches the clamp, ``tests/formal/regen_bound.py`` bounds the estimate from the tables of
 the RTL package. Every stage from the tone to z is linear up to its rounding, so z at tone n0 is a sum of
-coefficients times the despread tones y(n), plus the rounding terms. With 16-bit tones, |y| is at most
-46,299.2, and the largest |z_full(n0)| is |y| times the sum of the coefficient magnitudes. The script takes
+coefficients times the despread tones y(n), plus the rounding terms. With 16-bit tones, abs(y) is at most
+46,299.2, and the largest abs(z_full(n0)) is abs(y) times the sum of the coefficient magnitudes. The script takes
 every length from 36 to 816, every kept-set size (1 below M = 408, 1 to 3 from there), every first kept delay
 from 0 to 1023 and every tone n0. Where the bound on a tap estimate h_k reaches its 22-bit clamp, the
-estimate is no longer linear, and |z_full| is bounded by the sum of |h_k| times the twiddle magnitude instead,
-which the clamp can only make smaller. The tap sums stay below their 28-bit clamp (37,746,129 against
+estimate is no longer linear, and abs(z_full) is bounded by the sum of abs(h_k) times the twiddle magnitude
+instead, which the clamp can only make smaller. The tap sums stay below their 28-bit clamp (37,746,129 against
 134,217,727), and the sums of the regeneration (33 and 34 bits) cannot wrap.
 
 .. list-table::
