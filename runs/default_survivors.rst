@@ -111,10 +111,10 @@ Taint proofs (17, 96 and 97)
 ----------------------------
 
 The three mutants change registers that are reloaded or cleared before any reader takes them, and no port
-differed in the side by side runs of the earlier record, so we looked for proofs. The shared-register miter of
-``tests/formal/prove_mutant.sh`` must keep the sequence, despread, lane and regeneration data registers of both
-designs apart for 17 and 96, and it stayed undecided after 2,400 s for both (4,019 and 3,802 latches), as the
-reciprocal survivor of the second draw did. It was not tried on 97.
+differed in the side by side runs of the run record Testbench, mutants and coverage, so we looked for proofs.
+The shared-register miter of ``tests/formal/prove_mutant.sh`` must keep the sequence, despread, lane and
+regeneration data registers of both designs apart for 17 and 96, and it stayed undecided after 2,400 s for both
+(4,019 and 3,802 latches), as the reciprocal survivor of the second draw did. It was not tried on 97.
 
 ``tests/formal/taint_miter.py`` builds a smaller miter for a scope with the line ``method taint``. It keeps one
 copy of the RTL registers and a taint bit beside each register bit. The mutant's next state and outputs are
@@ -175,7 +175,8 @@ regeneration tainted (17). We also made the AND and OR rule precise after readin
 ``pass_saturated`` at ``term_first``, which a plain OR of the taints keeps tainted (97). The difference that 97
 still showed after that came from a short reset, as described below.
 
-For 96 the reasoning holds as the record of the first draw gives it. ``hold_valid`` pulses once after a reset
+For 96 the reasoning holds as the run record Testbench, mutants and coverage gives it (section Survivors of
+the default draw). ``hold_valid`` pulses once after a reset
 and loads ``rd_data`` from a hold register, and every read reloads ``rd_data`` before the despread or the
 subtraction takes it.
 
