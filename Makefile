@@ -341,22 +341,26 @@ signoff-checks:
 	    cat $(CHECKS)/signoff.txt; test $$status -eq 0 && ! grep -q 'SIGNOFF FAIL' $(CHECKS)/signoff.txt
 
 # MUTANT PROOFS
-# Survivors of the second mutant draw that no test can reach, each proved equal to the RTL at the ports, and a
-# caught mutant that the same proof must find different. The three that pdr left undecided are then proved with
-# lemmas of the unmutated design, each strengthened proof beside a bad input that it must not pass. Not part of
-# CI: the set takes about two hours.
-MUTANT_PROOFS := queue_pop_guard tone_length_load seq_q_load reciprocal_load below_kept_load report_below_load \
-    stage_index_load
+# Survivors of the mutant draws that no test can reach, each proved equal to the RTL at the ports, and caught
+# mutants that the same proofs must find different. The three that pdr left undecided (the reciprocal,
+# below_kept and report_below loads of the second draw) are proved instead with lemmas of the unmutated design,
+# each strengthened proof beside a bad input that it must not pass. The bound on the regenerated estimate must
+# hold for 16-bit tones and fail for 17-bit ones. Not part of CI: the set takes about two hours.
+MUTANT_PROOFS := queue_pop_guard tone_length_load seq_q_load stage_index_load datapath_gate_open macro_read_reset \
+    lane_tone_valid
+MUTANT_BAD_INPUTS := stage_q_select product_first_inverted
 STRENGTHENED_PROOFS := reciprocal_load below_kept_load report_below_load
 STRENGTHENED_SECONDS := 400
 STRENGTHENED_BAD_INPUTS := reciprocal_load:reciprocal_first_skip below_kept_load:below_kept_start \
     report_below_load:report_below_above
 
 mutant-proofs:
+	@mkdir -p $(BUILD)/formal
 	@failed=0; for name in $(MUTANT_PROOFS); do \
 	    tests/formal/prove_mutant.sh $$name $(BUILD)/formal || failed=1; done; \
-	tests/formal/prove_mutant.sh stage_q_select $(BUILD)/formal; status=$$?; \
-	if [ $$status -ne 1 ]; then echo "the bad input stage_q_select was not found different"; failed=1; fi; \
+	for name in $(MUTANT_BAD_INPUTS); do \
+	    tests/formal/prove_mutant.sh $$name $(BUILD)/formal; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "the bad input $$name was not found different"; failed=1; fi; done; \
 	for name in $(STRENGTHENED_PROOFS); do \
 	    PROOF_SECONDS=$(STRENGTHENED_SECONDS) tests/formal/prove_strengthened.sh $$name $$name \
 	        $(BUILD)/formal_strengthened || failed=1; done; \
@@ -365,6 +369,10 @@ mutant-proofs:
 	        $(BUILD)/formal_strengthened; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "the bad input $${pair##*:} did not fail"; failed=1; fi; \
 	done; \
+	python3 tests/formal/regen_bound.py | tee $(BUILD)/formal/regen_bound.txt | tail -n 3; \
+	grep -q '^PASS' $(BUILD)/formal/regen_bound.txt || failed=1; \
+	python3 tests/formal/regen_bound.py --tone-bits 17 > $(BUILD)/formal/regen_bound_17.txt; \
+	grep '^FAIL' $(BUILD)/formal/regen_bound_17.txt || { echo "the bound held for 17-bit tones"; failed=1; }; \
 	exit $$failed
 
 ci:
