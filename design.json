@@ -72,8 +72,7 @@
       "+test=workload +seed=9",
       "+test=cancel +seed=10",
       "+test=order +seed=11",
-      "+test=profile +seed=12",
-      "+test=estimate_peak +seed=13"
+      "+test=profile +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,7 +17,7 @@ that none exists. The RTL is unchanged, and so are the draws and their settings.
      - proved equal at the ports, for resets of the specified length (``datapath_gate_open``)
    * - 28
      - ``rtl/regen_subtract.sv:175``, ``scaled_i[20]`` stuck at 0 in ``!scaled_i[20]`` of ``estimate_i``
-     - unreachable clamp: test ``estimate_peak`` reaches 54,734 and a bound gives at most 354,043, against
+     - unreachable clamp: the estimate peak test reaches 54,734 and a bound gives at most 354,043, against
        524,288
    * - 96
      - ``rtl/residual_buffer.sv:96``, the reset value of ``macro_read`` stuck at 1
@@ -36,8 +36,8 @@ gives about the magnitude of the despread tone (42,504 with the tones of the sea
 46,300). Larger values need tones that the kept
 taps fit badly, because the weights of three adjacent taps at M = 408 amplify what lies outside the taps.
 
-The new testbench run ``estimate_peak`` drives one resource (M = 408, offset 100, u = 0, v = 0, n_cs = 0) with
-408 tones whose components are all +32767 or -32768. The pattern comes from a greedy search on the numerics of
+The new testbench sequence ``test_estimate_peak`` drives one resource (M = 408, offset 100, u = 0, v = 0,
+n_cs = 0) with 408 tones whose components are all +32767 or -32768. The pattern comes from a greedy search on the numerics of
 the specification (``tests/model/estimate_peak_search.py``). It starts from the best full-scale path aligned
 with the sequence at tap 12 (42,504) and flips single components while the largest estimate grows. The run sends
 the pattern and then the same tones with every bit inverted, and checks reports and residual summaries
@@ -201,8 +201,10 @@ Figures
 -------
 
 The sign-off command was run with ``--only bench,mutants`` on the RTL and bench of commit c2b31b1 (its own
-output folder, 8 min on four cores). The later commits change only a comment of the bench. The 13 bench runs
-pass, ``estimate_peak`` among them. The draw counts are unchanged, because no test reaches the four survivors
+output folder, 8 min on four cores), where the sequence had a bench run of its own. The 13 bench runs passed,
+``estimate_peak`` among them. The command's design check allows at most 12 runs, so the sequence now runs at the
+end of the ``errors`` run, and the run list is back to 12 (the release 1.1 record gives the bench and mutant
+figures on it). The draw counts are unchanged, because no test reaches the four survivors
 and the command counts a mutant as equivalent only by its own proof.
 
 .. list-table::

@@ -1798,7 +1798,10 @@ module cli_rsrp_tb;
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
       "first_access": test_first_access();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        test_estimate_peak();
+      end
       "commit_traffic": test_commit_traffic();
       "workload": test_workload();
       "cancel": test_cancel();
