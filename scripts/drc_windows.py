@@ -1,7 +1,8 @@
 import argparse
-import json
 import glob
+import json
 import math
+import multiprocessing
 import os
 
 import klayout.db as db
@@ -20,50 +21,74 @@ parser.add_argument("--longest", type=float, default=2.0, help="longest shape th
 parser.add_argument("--halo", type=float, default=0.7, help="farthest that a clip's cells lie from its window, in um")
 parser.add_argument("--stray", type=int, default=64, help="most short shapes that may lie away from the window")
 parser.add_argument("--require-all", action="store_true", help="fail unless every window of the L is placed")
+parser.add_argument("--jobs", type=int, default=1, help="clips read side by side")
 parser.add_argument("folders", nargs="+")
 args = parser.parse_args()
 
-covered = {}
-drawn_by_folder = {}
-unplaced_clips = 0
-die = None
+
+def die_of(layout):
+    outline = db.Region(layout.top_cell().begin_shapes_rec(layout.layer(235, 0)))
+    return outline, outline.bbox().to_dtype(layout.dbu)
+
+
+def read_clip(clip):
+    """The clip's die box, its count of short shapes, and how many lie near each grid place."""
+    layout = db.Layout()
+    layout.read(clip)
+    top = layout.top_cell()
+    die = die_of(layout)[1]
+    columns = math.ceil(die.width() / args.window - 1e-9)
+    rows = math.ceil(die.height() / args.window - 1e-9)
+    width = die.width() / columns
+    height = die.height() / rows
+    near = {}
+    shapes = 0
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == 235:
+            continue
+        for shape in db.Region(top.begin_shapes_rec(index)).each():
+            box = shape.bbox().to_dtype(layout.dbu)
+            if max(box.width(), box.height()) > args.longest:
+                continue
+            shapes += 1
+            for column in range(max(0, math.floor((box.left - args.halo) / width)),
+                                min(columns - 1, math.ceil((box.right + args.halo) / width) - 1) + 1):
+                for row in range(max(0, math.floor((box.bottom - args.halo) / height)),
+                                 min(rows - 1, math.ceil((box.top + args.halo) / height) - 1) + 1):
+                    near[(column, row)] = near.get((column, row), 0) + 1
+    return clip, (die.left, die.bottom, die.right, die.top), shapes, near
+
+
+# CLIPS
+work = []
 for folder in args.folders:
     clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
     if not clips:
         raise SystemExit(f"no windows in {folder}")
+    work.extend(clips)
+with multiprocessing.Pool(args.jobs) as pool:
+    read = {clip: result for clip, *result in pool.map(read_clip, work)}
+
+first = db.Layout()
+first.read(work[0])
+die_outline, die = die_of(first)
+die_dbu = first.dbu
+columns = math.ceil(die.width() / args.window - 1e-9)
+rows = math.ceil(die.height() / args.window - 1e-9)
+width = die.width() / columns
+height = die.height() / rows
+
+# PLACES
+covered = {}
+drawn_by_folder = {}
+unplaced_clips = 0
+for folder in args.folders:
     drawn = set()
     unplaced = []
-    for clip in clips:
-        layout = db.Layout()
-        layout.read(clip)
-        top = layout.top_cell()
-        outline = db.Region(top.begin_shapes_rec(layout.layer(235, 0)))
-        boundary = outline.bbox().to_dtype(layout.dbu)
-        if die is None:
-            die = boundary
-            die_outline = db.Region(list(outline.each()))
-            die_dbu = layout.dbu
-        elif die != boundary:
-            raise SystemExit(f"{clip}: die {boundary} differs from {die}")
-        columns = math.ceil(die.width() / args.window - 1e-9)
-        rows = math.ceil(die.height() / args.window - 1e-9)
-        width = die.width() / columns
-        height = die.height() / rows
-        near = {}
-        shapes = 0
-        for index in layout.layer_indexes():
-            if layout.get_info(index).layer == 235:
-                continue
-            for shape in db.Region(top.begin_shapes_rec(index)).each():
-                box = shape.bbox().to_dtype(layout.dbu)
-                if max(box.width(), box.height()) > args.longest:
-                    continue
-                shapes += 1
-                for column in range(max(0, math.floor((box.left - args.halo) / width)),
-                                    min(columns - 1, math.ceil((box.right + args.halo) / width) - 1) + 1):
-                    for row in range(max(0, math.floor((box.bottom - args.halo) / height)),
-                                     min(rows - 1, math.ceil((box.top + args.halo) / height) - 1) + 1):
-                        near[(column, row)] = near.get((column, row), 0) + 1
+    for clip in sorted(glob.glob(os.path.join(folder, "window*.gds"))):
+        box, shapes, near = read[clip]
+        if box != (die.left, die.bottom, die.right, die.top):
+            raise SystemExit(f"{clip}: die {box} differs from {die}")
         if not shapes:
             raise SystemExit(f"{clip}: no shape")
         ranked = sorted(near.items(), key=lambda item: -item[1])
@@ -81,7 +106,7 @@ for folder in args.folders:
         covered.setdefault((column, row), []).append(folder)
     drawn_by_folder[folder] = sorted(drawn)
     unplaced_clips += len(unplaced)
-    print(f"{folder}: {len(clips)} windows, {len(unplaced)} unplaced" + (": " + ", ".join(unplaced) if unplaced else ""))
+    print(f"{folder}: {len(drawn) + len(unplaced)} windows, {len(unplaced)} unplaced" + (": " + ", ".join(unplaced) if unplaced else ""))
 
 # A window belongs to the L unless it lies wholly in the notch.
 windows_of_l = set()
@@ -97,8 +122,6 @@ print(f"windows drawn together: {len(covered)} of the L's {len(windows_of_l)} ({
       f"{columns * rows} in the bounding box; {unplaced_clips} clips unplaced")
 missing = sorted(windows_of_l - set(covered))
 print(f"windows of the L not drawn or unplaced: {len(missing)}" + (f": {missing}" if missing else ""))
-if args.require_all and missing:
-    print(f"FAIL: {len(missing)} windows of the L are not covered")
 for (column, row), folders in sorted(covered.items()):
     if len(folders) > 1:
         print(f"window ({column}, {row}) drawn {len(folders)} times")
@@ -106,4 +129,5 @@ if args.json:
     with open(args.json, "w") as channel:
         json.dump({"l": sorted(windows_of_l), "drawn": drawn_by_folder}, channel)
 if args.require_all and missing:
+    print(f"FAIL: {len(missing)} windows of the L are not covered")
     raise SystemExit(1)
