@@ -216,12 +216,12 @@ check-clock-slew-bad: $(CLOCK_SLEW_INPUTS) tests/cases/clock_slew_weak_branch.tc
 
 # DRC DRAWS
 # The deck runs on 62 of the die's 306 windows a draw, and favours windows with more layout. These seeds, with
-# the default draw of make signoff, are a greedy cover of the windows that about 110 probed draws placed. Each
+# the default draw of make signoff, are a greedy cover of the windows that about 150 probed draws placed. Each
 # draw runs on the final GDS in a folder of its own, and scripts/drc_windows.py counts the windows of the L that
 # the passing draws cover, and fails while one is left; one draw alone must fail it. Not part of CI: a draw
 # takes about 10 minutes on 4 cores.
 DRC_SEEDS := 2 4 5 6 7 10 15 18 21 23 24 32 36 37 39 42 43 44 45 48 51 52 56 59 78 80 81 84 88 89 90 103 104 \
-    137 145
+    137 145 178 181 187 188 201
 DRC_CORES ?= 4
 
 $(BUILD)/drc/seed%/pass: $(FINAL)/cli_rsrp.gds

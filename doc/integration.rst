@@ -7,8 +7,9 @@ buffer in the notch of the copy's L. These notes give what chip integration need
 registers are described in the interface description (CLI SRS-RSRP engine interface), and the function in the
 engine specification (CLI SRS-RSRP engine specification).
 
-Figures are from the closing sign-off run of the final layout (run ``closure``, commit e71ff19), which the
-release run repeated with the same figures (run ``release_1_0``), unless a line names another run. Every figure that involves the SRAMs (their timing, power and the IR drop) rests on the
+Figures are from the release 1.1 sign-off run of the final layout (run ``release_1_1``), whose record run on a
+clean clone gave the same figures, unless a line names another run. Every figure that involves the SRAMs (their
+timing, power and the IR drop) rests on the
 abstract SRAM views, which have typical timing only and no power of their own, and is an estimate.
 
 Views
@@ -171,14 +172,14 @@ configuration's feed points). A denser grid or a pad over the straps can only lo
      - VSS
    * - block's own drop from the landings, limit 3%
      - 2.66% (18.6 mV)
-     - 2.48% (17.4 mV)
+     - 2.55% (17.9 mV)
    * - left for the modem's grid down to the landings
      - 0.34% (2.4 mV)
-     - 0.52% (3.6 mV)
+     - 0.45% (3.1 mV)
 
 The drops of the two levels add, so the modem's grid must deliver each landing within the remainder. That is
 tight: each SRAM is counted at its Liberty's power plus the 1.5 mW budget (about 4.3 mW an SRAM), so the block's
-figure is an estimate on the high side. Power at TT on the sustained workload is 57.2 mW, 38.5 mW of it in the
+figure is an estimate on the high side. Power at TT on the sustained workload is 56.9 mW, 38.5 mW of it in the
 SRAMs (estimate).
 
 Clocks
@@ -199,19 +200,21 @@ its launch and capture clocks to that mean insertion delay.
      - FF
    * - ``clk``
      - 1017.25 ps
-     - 233.0 ps
-     - 172.7 ps
-     - 139.0 ps
+     - 247.5 ps
+     - 183.4 ps
+     - 147.1 ps
    * - ``hclk``
      - 2.5 ns
-     - 116.4 ps
-     - 84.1 ps
-     - 65.6 ps
+     - 116.0 ps
+     - 85.1 ps
+     - 67.6 ps
 
 The budgets, of the period on each side of the pin: tone stream 360 ps, report stream 510 ps, AHB-Lite 1.1 ns of
-2.5 ns, and scan 40% of the 10 ns shift period. Registers at the ports are within 8.4 ps of the mean arrival at
-SS. Clock skew inside the block is 23.2 ps, and the worst register clock-pin slew 23.7 ps at TT and 45.0 ps at
-SS. The clock inputs of two clock gates see up to 69.0 ps at SS (run ``closure``).
+2.5 ns, and scan 40% of the 10 ns shift period. Registers at the ports are within 16.1 ps of the mean arrival
+at SS. Clock skew inside the block is 28.3 ps. Every pin of both clock networks, buffers, clock gates and SRAM
+and register clock pins alike, stays within the 60 ps clock-path transition limit of the constraints at SS, TT
+and FF: the worst is 49.3 ps at SS, and the worst register clock pin 32.0 ps at TT and 44.4 ps at SS (run
+``release_1_1``). The top's own tree up to the clock pins should keep to the same limit.
 
 Resets
 ------
@@ -246,20 +249,20 @@ recovery time, tabled over the pin's input transition. At a sharp input edge it 
      - ``rst_n``, rise / fall (ps)
      - ``hresetn``, rise / fall (ps)
    * - SS
-     - 46.0 / 49.0
-     - 58.3 / 51.8
+     - 180.7 / 172.3
+     - 35.6 / 34.0
    * - TT
-     - 37.1 / 38.2
-     - 41.0 / 37.5
+     - 127.7 / 128.1
+     - 25.7 / 24.5
    * - FF
-     - 32.2 / 32.6
-     - 31.7 / 29.7
+     - 99.0 / 102.5
+     - 20.3 / 19.4
 
 ``cli_rsrp_top.sdc``, read by the top beside the models, bounds the delay to both reset pins of every copy to
 1 ns with ``set_max_delay -ignore_clock_latency``, which replaces the recovery check there, and cuts hold through
 them. At the top the bound therefore covers the top's own reset wiring plus the arc. No removal is required. The
 same file derates the models' cell delays by 5%. The view check holds every reset bound of the models, at each
-corner, to flat timing of the final netlist within 0.03 ps.
+corner, to flat timing of the final netlist within 0.18 ps.
 
 Scan
 ----
@@ -291,4 +294,7 @@ What was not checked
 - The four-copy arrangement, the track alignment of mirrored copies and the FFT buffer in the notch were not
   placed or routed at the top; the notes above are derived from the block's views.
 - The static drop assumes the landings described; the modem's own grid drop was not computed.
-- drc ran on sampled windows of the layout (see the README); lvs ran on the whole block.
+- drc ran on sampled windows of the release GDS: 41 passing draws cover 254 of the L's 258 windows of about
+  10 um. The four left lie over two SRAMs, (8, 11) and (8, 12) over set 0's fourth and (14, 7) and (14, 9) over
+  set 1's third, counted in columns and rows from the origin, and were not checked (run ``drc_coverage``). lvs
+  ran on the whole block.

@@ -205,3 +205,35 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - not run; every clock network pin within 60 ps at SS, TT and FF
      - 53.0% at first placement
+   * - `mutant_proofs_third <mutant_proofs_third.rst>`_, commit 8f972ca, strengthened proofs
+     - the second draw's three undecided survivors
+     - 
+     - 
+     - 
+     - 
+     - 
+     - proved, two for resets of the specified length
+   * - `default_survivors <default_survivors.rst>`_, commits c2b31b1 onwards, sign-off bench and mutants, proofs
+     - the default draw's four survivors
+     - 
+     - 
+     - 
+     - 
+     - 
+     - one answered by a test and a bound, three proved
+   * - `drc_coverage <drc_coverage.rst>`_, release 1.1 GDS, seeded drc draws
+     - sign-off drc
+     - 
+     - 
+     - 
+     - 
+     - 0 on 41 draws; 254 of the L's 258 windows covered
+     - 
+   * - `release_1_1 <release_1_1.rst>`_, clean clones of commits 3ae2593 (RECORD=1) and 72585f7 (RELEASE=1)
+     - release sign-off, own checks and hand-off views
+     - +46.0
+     - 0
+     - +6.8 (FF)
+     - 0
+     - SIGNOFF PASS under the release bars; drc 0 on 62 windows, lvs clean
+     - 53.0% at first placement

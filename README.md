@@ -21,70 +21,95 @@ step, and their versions, is described in `tools/`.
 
 ## Targets and results
 
-This is release 1.0 of the block. The figures come from `make signoff RELEASE=1` on a clean clone of commit
-68b04ea (run `release_1_0`), which rebuilt every stage from the RTL to the GDS, ran the whole sign-off under the
-release bars in both modes at SS, TT and FF on extracted parasitics, and then the project's own checks and the
-hand-off views with their check. They are equal to those of the closing run on commit e71ff19 (run `closure`),
-whose record gives the paths behind them; the routed DEF and GDS of the two runs are the same. Every figure that
-involves the SRAMs rests on their abstract views (typical timing only, power an estimate) and is an estimate.
+This is release 1.1 of the block, its first maintenance release. The RTL, the outline and the function are those
+of release 1.0. What changed is the clock tree, the constraints that bound it and the evidence behind the GDS:
+
+- Both modes' constraints hold every pin of both clock networks to a 60 ps transition at every corner
+  (`set_max_transition -clock_path`), and the tree stage sizes up each buffer that drives a clock network pin
+  over 48 ps at SS. Release 1.0 had 25 pins over 60 ps at SS, up to 87.7 ps at an SRAM clock buffer and 69.0 ps
+  at a clock gate (run `clock_slew`).
+- `make check-clock-slew` reads the slew at every clock network pin at SS, TT and FF in both modes on the
+  routed parasitics, and `make signoff` fails where one is over.
+- 41 passing drc draws on the release GDS cover 254 of the L's 258 windows, up from 133 (run `drc_coverage`).
+- The three undecided mutant proofs of the second draw are proved with lemmas of the unmutated design (run
+  `mutant_proofs_third`), and the four survivors of the default draw are answered by a test and a bound (28)
+  and by proofs (17, 96, 97) (run `default_survivors`).
+
+The figures come from `make signoff RELEASE=1` on a clean clone of commit 72585f7 (run `release_1_1`), which
+rebuilt every stage from the RTL to the GDS, ran the whole sign-off under the release bars in both modes at SS,
+TT and FF on extracted parasitics, and then the project's own checks and the hand-off views with their check.
+The record run before it (`make signoff RECORD=1` on a clean clone of commit 3ae2593) gave the same figures and a
+GDS equal byte for byte. Every figure that involves the SRAMs rests on their abstract views (typical timing
+only, power an estimate) and is an estimate. Release 1.0 remains at commit 68b04ea (run `release_1_0`), from
+whose clone `make signoff` builds it as before; it was not rebuilt in this pass.
 
 | Target (requirements) | Result | Record |
 |---|---|---|
-| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met: WNS +53.4 ps at SS (TT +220.9 ps, FF +269.4 ps); scan shift at 100 MHz +714.8 ps; estimate on SRAM paths | runs `release_1_0`, `closure` |
-| Hold at SS and FF, 10 ps uncertainty | met: SS +20.9 ps, TT +11.6 ps, FF +6.6 ps, in both modes; estimate on SRAM paths | runs `release_1_0`, `closure` |
-| Clock-pin slew at most 60 ps (sign-off at TT; the flow's report at every corner) | 23.7 ps at TT (sign-off); 44.9 ps at SS, 22.9 ps at FF at register and SRAM clock pins (flow's report, on sign-off's extraction); clock gate inputs up to 69.0 ps at SS (open item) | runs `release_1_0`, `flow_timer` |
-| Port registers within 30 ps of the mean clock arrival | 8.4 ps at SS (`clk`), under 4 ps (`hclk`) | runs `release_1_0`, `closure` |
-| Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; sdc, constrained and exceptions pass | runs `release_1_0`, `closure` |
-| SLVT at most 25% of cells | 5.9% of logic cells at first placement, 5.2% of the 62,230 routed cells | floorplan check, run `release_1_0` |
+| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met: WNS +46.0 ps at SS (TT +207.8 ps, FF +260.2 ps); scan shift at 100 MHz +712.9 ps; estimate on SRAM paths | run `release_1_1` |
+| Hold at SS and FF, 10 ps uncertainty | met: SS +20.5 ps, TT +11.3 ps, FF +6.8 ps, in both modes; estimate on SRAM paths | run `release_1_1` |
+| Clock transition at most 60 ps (constraints, every clock network pin, every corner and mode) | met: worst network pin 49.3 ps at SS, 36.9 ps at TT, 33.8 ps at FF; worst register clock pin 44.4 ps at SS and 32.0 ps at TT (sign-off) | `make check-clock-slew`, runs `release_1_1`, `clock_slew` |
+| Port registers within 30 ps of the mean clock arrival | 16.1 ps at SS | run `release_1_1` |
+| Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; sdc, constrained and exceptions pass | run `release_1_1` |
+| SLVT at most 25% of cells | 5.9% of logic cells at first placement | floorplan check |
 | Starting utilization 53%, outline fixed at RTL freeze | 53.00% of the L at the first placement of the scan netlist; outline goal 27,823 um2 (27,750 to 27,900) | floorplan check, goals, run `outline_53` |
 | Signals on M1 to M7, M8 and M9 for power | signals and clocks on M2 to M7; M7 also has supply straps | routing check, run `first_route` |
-| About 50,000 cells, L of 6, 8 or 12 | L = 6; 55,862 logic cells from synthesis, 62,230 placed cells after the tree and repair | runs `synthesis_lanes`, `release_1_0` |
-| Accumulator loop in one cycle | RTL assertion, holds in every bench run; at SS the loop has +156.8 ps and every path into the accumulators +126 ps or more | bench, run `closure` |
+| About 50,000 cells, L of 6, 8 or 12 | L = 6; 55,862 logic cells from synthesis, 60,966 placed cells after the tree and repair | runs `synthesis_lanes`, `release_1_1` |
+| Accumulator loop in one cycle | RTL assertion, holds in every bench run; at SS every path into the accumulators has +92.5 ps or more | bench, run `release_1_1` |
 | Residual read to write-back at most 8 cycles | exactly 5 cycles, RTL assertion | bench |
 | Four neighbors within 4 ((24/L + 1) 816 + 64) cycles | 16,476 cycles against 16,576 at L = 6 (margin 100) | bench run `workload` |
-| Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.48%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | runs `release_1_0`, `closure` |
-| Power (no target) | 57.2 mW at TT on the workload, 38.5 mW of it in the SRAMs; estimate | runs `release_1_0`, `closure` |
-| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on three draws of 62 windows (133 of the L's 258), lvs clean | runs `release_1_0`, `closure` |
-| Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`; each model within 0.24 ps optimistic and 0.90 ps pessimistic of flat timing, reset bounds within 0.03 ps; the abstract leaves the notch free | runs `release_1_0`, `handoff_views` |
+| Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.55%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `release_1_1` |
+| Power (no target) | 56.9 mW at TT on the workload, 38.5 mW of it in the SRAMs; estimate | run `release_1_1` |
+| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on every draw; 41 draws of 62 windows on the release GDS cover 254 of the L's 258 windows; lvs clean | runs `release_1_1`, `drc_coverage` |
+| Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`; each model within 0.15 ps optimistic and 0.78 ps pessimistic of flat timing, reset bounds within 0.18 ps; the abstract leaves the notch free | runs `release_1_1`, `handoff_views` |
 | Bit-exact against the reference model | every report, profile word read and residual summary in the bench runs; gate-level runs of the final netlist pass | bench, gatesim |
 
 ## Status
 
-The design is signed off at its targets and released as 1.0: `make signoff RELEASE=1` on a clean clone of commit
-68b04ea gave SIGNOFF PASS under the release bars, with nothing open, in both modes at SS, TT and FF, and the
-floorplan, scan shift, reset, equivalence and view checks passed on the routed netlist and the hand-off views
-(run `release_1_0`). `signoff/pending` is empty. The hand-off views and the commands that build them are listed
-under Building and testing, and chip integration is described in `doc/integration.rst`.
+The design is signed off at its targets and released as 1.1: `make signoff RELEASE=1` on a clean clone of
+commit 72585f7 gave SIGNOFF PASS under the release bars, with nothing open, in both modes at SS, TT and FF, and the
+floorplan, scan shift, reset, equivalence, clock slew and view checks passed on the routed netlist and the
+hand-off views (run `release_1_1`). `signoff/pending` is empty. The hand-off views and the commands that build
+them are listed under Building and testing, and chip integration is described in `doc/integration.rst`.
 
 Closed:
 
 - The specification, the interface description, the design review table (R1 to R26), the integration notes,
   the reference model and the full-size RTL: six lanes and nine SRAMs.
 - A self-checking testbench, written from the specification, passes; coverage passes and runs in CI; the
-  default mutant draw catches 28 of 30 and 18 of 20 (run `bench_mutants_coverage`).
+  default mutant draw catches 28 of 30 and 18 of 20, and its four survivors are answered (run
+  `default_survivors`).
 - Synthesis, the L floorplan at 53.0%, SRAM rows and pins, the power grid, taps, scan swap, 16 chains stitched
   by location, fenced global placement, detailed placement, clock trees for `clk` and `hclk` with a trunk into
-  the lanes, global and detailed routing on M2 to M7, repair on extracted parasitics, and the GDS.
+  the lanes, held to the clock transition limit at every pin, global and detailed routing on M2 to M7, repair
+  on extracted parasitics, and the GDS.
 - The hand-off views: an abstract of the L that leaves the notch free with the M9 straps as supply pins, timing
   models with the resets as asynchronous pins and the top's constraint file for their bounds and derate, all
   checked against flat timing and the routed DEF and against eight damaged copies (`make check-views`).
 - The flow's routed repair and reports time as sign-off does, within 0.3 ps at SS, TT and FF (run
   `flow_timer`).
 - The whole sign-off in both modes, and the project's own checks on the routed netlist.
+- The second mutant draw's seven survivors are each proved to change nothing at the ports: four by `pdr`, three
+  by lemmas of the unmutated design and a strengthened induction (`make mutant-proofs`, runs
+  `bench_mutants_coverage`, `mutant_proofs_third`).
 
 Open:
 
+- DRC: the 41 passing draws on the release GDS (the default and the 40 seeds of `make drc-draws`) cover 254 of
+  the L's 258 windows. The four left, (8, 11) and (8, 12) over set 0's fourth SRAM and (14, 7) and (14, 9) over
+  set 1's third, came up in none of about 150 probed draws, since the draw favours windows with more layout,
+  and were not checked. `make drc-draws` fails while they stay uncovered (run `drc_coverage`).
+- The second mutant draw (`--seed 2`) still catches 13 of 20 control mutants, one short of the bar, since the
+  sign-off command counts only its own proofs. Two of its survivors' proofs, and two of the default draw's
+  (17, 97), hold only for compute resets of at least the specified 32 cycles: the lemma model shows that a
+  two-cycle reset during a measurement can leave the despread's valid bit set behind a closed clock gate.
+  Whether a port shows it under such a short reset was not examined (runs `mutant_proofs_third`,
+  `default_survivors`).
+- The bound on the regenerated estimate (survivor 28) is computed on the arithmetic of the specification, not
+  proved on the RTL; the RTL's match to that arithmetic rests on the bench (run `default_survivors`).
 - The abstract's `SIZE` is the bounding box of the L, since LEF has no other outline and the kit's technology
   LEF has no OVERLAP layer, so a top's placer sees the notch as taken; the integration notes say what the top
   must do. Pin access at a top was tried on two tone pins only (run `handoff_views`).
-- A second mutant draw (`--seed 2`) catches 13 of 20 control mutants, one short of the bar. Its seven survivors
-  change nothing at the ports in any bench run. Four of them are proved so by `make mutant-proofs`, and the
-  proofs of the other three (the reciprocal in `seq_gen`, `below_kept` and `report_below`) stay undecided after
-  an hour each, so they are misses (run `bench_mutants_coverage`).
-- The drc check runs on 62 of the die's 306 windows a draw; three draws on the final layout (the default and
-  seeds 2 and 3) passed and cover 133 of the L's 258 windows together (52%), and the rest were not checked
-  (run `closure`).
-- The command's rtl check rests the next states of 1,481 of 8,819 registers on random simulation; the
+- The command's rtl check rests the next states of 1,482 of 8,819 registers on random simulation; the
   equivalence proofs (synthesis netlist against the routed one, and the project's own of the routed netlist
   against the RTL) are complete.
 - The command adds the budgeted 1.5 mW per SRAM to the power that each SRAM's Liberty already states (about
@@ -93,9 +118,8 @@ Open:
 - The router reports 72 markers where the tone pins touch the notch wall, since it counts the notch as wide
   metal; each is the pin's end against the notch and breaks no rule, and the sign-off routing, drc and lvs
   checks find nothing there (run `tone_pins`).
-- At SS the clock inputs of two clock gates see 69.0 and 67.1 ps of slew, where the gates hang on upper nets of
-  the `clk` tree. No limit binds them (sign-off judges clock pins at TT, 23.7 ps); a buffer of its own for each
-  gate is the next step (run `closure`).
+- Setup at SS is 7.4 ps lower than in release 1.0 (+46.0 against +53.4 ps), where the new tree's lane
+  branches differ more; the branches were not balanced by hand (run `clock_slew`).
 
 There is one level, a flat macro, so flat timing across a hierarchy does not apply.
 
@@ -131,8 +155,10 @@ must fail. It takes about 12 minutes on 8 threads.
 
 rebuilds every stage from the RTL to the GDS (`build/final/cli_rsrp.gds`, from `build/place/13_eco.def`), runs
 `signoff run signoff/cli_rsrp.toml` in full, and then the floorplan, scan shift, reset and equivalence checks on
-the routed netlist and the hand-off views with their check. It fails if any part fails, and takes about 40
-minutes on 8 threads. `RECORD=1` renews `runs/signoff.csv`. `RELEASE=1` applies the release bars, under which
+the routed netlist, the hand-off views with their check, and `make check-clock-slew`, which reads the slew at
+every pin of both clock networks at SS, TT and FF in both modes against the constraints' 60 ps clock-path limit
+(with two damaged runs, `make check-clock-slew-bad`, that must fail). It fails if any part fails, and takes
+about 45 minutes on 8 threads. `RECORD=1` renews `runs/signoff.csv`. `RELEASE=1` applies the release bars, under which
 nothing may be open and the figures must match the recorded ones, so the two go in separate runs. Single
 stages: `make place`, `make cts`, `make route` (with routed timing reports at SS, TT and FF on the extraction
 that sign-off makes), `make gds`, `make feed-points` (regenerates `signoff/feed_points.toml` from the grid) and
@@ -165,9 +191,13 @@ do, and bounds the resets to 1 ns at the block's pins. `make check-views` reads 
 the abstract back alone and compares them with flat timing of the final netlist on the same SPEF and with the
 routed DEF, and `make check-views-bad` runs the same check on eight damaged copies, which must fail.
 
-`make mutant-proofs` proves, one survivor at a time, that the surviving control mutants of the second mutant
-draw change nothing at the ports, and requires the same proof to find a caught mutant of that draw different.
-It is not part of CI, takes about an hour, and fails while any of these proofs is undecided.
+`make mutant-proofs` proves, one survivor at a time, that the survivors of both mutant draws change nothing at
+the ports, with the bound on the regenerated estimate, and requires each method to find its bad inputs
+different. It is not part of CI, takes about two hours, and fails while any of these proofs is undecided.
+
+`make drc-draws` runs the seeded drc draws of the release on the final GDS, 4 cores a draw, and counts with
+`scripts/drc_windows.py` the windows of the L that they and `make signoff`'s default draw cover. It fails while
+a window of the L is left uncovered, and is not part of CI (about 9 minutes a draw).
 
 Tools the project needs: the `signoff` command, Verilator, OpenROAD, Yosys, KLayout with its Python module,
 Python 3 with NumPy (only to regenerate the constant tables), GNU make and bash, and the synthesis,
