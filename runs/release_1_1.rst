@@ -8,7 +8,9 @@ slew checks with their bad inputs, ``make views`` and the view check with its ei
 - ``make signoff RECORD=1`` on commit 3ae2593 (43 minutes), which renewed ``runs/signoff.csv``;
 - ``make signoff RELEASE=1`` on commit 72585f7, which adds only that record to 3ae2593 (46 minutes).
 
-Every part of both passed, and the two clones streamed the same GDS byte for byte.
+Every part of both passed, and the two clones streamed the same GDS byte for byte. The commits after 72585f7
+change only the drc draws' target and counting script (``make drc-draws``, ``scripts/drc_windows.py``) and the
+documents, none of which ``make signoff`` reads.
 
 .. code-block:: text
 
