@@ -215,13 +215,14 @@ check-clock-slew-bad: $(CLOCK_SLEW_INPUTS) tests/cases/clock_slew_weak_branch.tc
 	grep -E '^OVER SS func clk [0-9.]+ ps at u_profile_store.u_sram.u_macro/clk ' $(CHECKS)/clock_slew_weak_branch.txt
 
 # DRC DRAWS
-# The deck runs on 62 of the die's 306 windows a draw, and favours windows with more layout. These seeds, with
-# the default draw of make signoff, are a greedy cover of the windows that about 150 probed draws placed. Each
-# draw runs on the final GDS in a folder of its own, and scripts/drc_windows.py counts the windows of the L that
-# the passing draws cover, and fails while one is left; one draw alone must fail it. Not part of CI: a draw
-# takes about 10 minutes on 4 cores.
+# The deck runs on 62 of the die's 306 windows a draw, and favours windows with more layout. These seeds are a
+# greedy cover of the windows that about 330 probed draws placed; the last four add the windows over two SRAMs
+# that few draws hold. Each draw runs on the final GDS in a folder of its own, and scripts/drc_windows.py counts
+# the windows of the L that these passing draws cover, and fails while one is left; one draw alone must fail it.
+# Only draws made after the GDS count, so the default draw of an earlier sign-off run is left out. Not part of
+# CI: a draw takes about 10 to 15 minutes on 3 or 4 cores.
 DRC_SEEDS := 2 4 5 6 7 10 15 18 21 23 24 32 36 37 39 42 43 44 45 48 51 52 56 59 78 80 81 84 88 89 90 103 104 \
-    137 145 178 181 187 188 201
+    137 145 178 181 187 188 201 1011 1015 1019 1111
 DRC_CORES ?= 4
 
 $(BUILD)/drc/seed%/pass: $(FINAL)/cli_rsrp.gds
@@ -234,7 +235,7 @@ $(BUILD)/drc/seed%/pass: $(FINAL)/cli_rsrp.gds
 drc-draws: $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc/seed$(seed)/pass)
 	! python3 scripts/drc_windows.py --jobs $(DRC_CORES) --require-all $(BUILD)/drc/seed4/drc > $(BUILD)/drc/windows_one_draw.txt
 	grep '^FAIL' $(BUILD)/drc/windows_one_draw.txt
-	python3 scripts/drc_windows.py --jobs $(DRC_CORES) --require-all --json $(BUILD)/drc/windows.json $(wildcard $(BUILD)/signoff/cli_rsrp/drc) \
+	python3 scripts/drc_windows.py --jobs $(DRC_CORES) --require-all --json $(BUILD)/drc/windows.json \
 	    $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc/seed$(seed)/drc) | tee $(BUILD)/drc/windows.txt; exit $${PIPESTATUS[0]}
 
 # FEED POINTS

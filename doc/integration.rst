@@ -294,7 +294,6 @@ What was not checked
 - The four-copy arrangement, the track alignment of mirrored copies and the FFT buffer in the notch were not
   placed or routed at the top; the notes above are derived from the block's views.
 - The static drop assumes the landings described; the modem's own grid drop was not computed.
-- drc ran on sampled windows of the release GDS: 41 passing draws cover 254 of the L's 258 windows of about
-  10 um. The four left lie over two SRAMs, (8, 11) and (8, 12) over set 0's fourth and (14, 7) and (14, 9) over
-  set 1's third, counted in columns and rows from the origin, and were not checked (run ``drc_coverage``). lvs
+- drc ran on sampled windows of the release GDS: 44 passing seeded draws cover all 258 windows of about 10 um
+  that hold part of the L (run ``drc_coverage``). The deck judges the rules that stock blocks keep; lvs
   ran on the whole block.

@@ -227,7 +227,7 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 
      - 
      - 
-     - 0 on 41 draws; 254 of the L's 258 windows covered
+     - 0 on 44 seeded draws; all 258 windows of the L covered
      - 
    * - `release_1_1 <release_1_1.rst>`_, clean clones of commits 3ae2593 (RECORD=1) and 72585f7 (RELEASE=1)
      - release sign-off, own checks and hand-off views

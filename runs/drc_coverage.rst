@@ -5,13 +5,15 @@ The sign-off command's drc check runs the kit's deck on windows of an even grid 
 17 columns of 9.62 um by 18 rows of 9.45 um, 306 in all, of which 258 cover part of the L. A draw checks 62 of
 them, the default one in every sign-off run and another for each ``--seed``. Release 1.0 had three passing
 draws on its final GDS, which covered 133 of the 258 windows. This pass runs further draws on the release 1.1
-GDS until the windows of the L are covered, or as far as the session allowed.
+GDS until the windows of the L are covered. It was made in two rounds: the first covered 254 windows with 40
+seeds and the default draw, the second added four seeds for the four windows over SRAMs that were left.
 
 Every draw counted here ran on the GDS of the release 1.1 layout, whose SHA-256 begins ``e8d40ca3``: the working
 build, the clean clone of the record run and the clean clone of the release run streamed the same file byte for
-byte. Each is a complete ``signoff run signoff/cli_rsrp.toml -j 4 --only drc --seed N`` with its own ``--out``,
-the command that ``make drc-draws`` repeats for each seed of its list. The record run's own check stands for
-the default draw.
+byte. Each is a complete ``signoff run signoff/cli_rsrp.toml -j N --only drc --seed S`` with its own ``--out``,
+the command that ``make drc-draws`` repeats for each seed of its list: the first round's draws on 4 cores in
+scratch folders, the second round's four on 3 cores through the Makefile's own rule in the working build. The
+record run's own check stands for the default draw, which the 44 seeded draws no longer need.
 
 Choosing the seeds
 ------------------
@@ -22,6 +24,12 @@ whole draws only where they add windows, we started the drc check for about 150 
 read the window clips that it writes in its first 90 seconds, stopped it and deleted the folder. Those stopped
 runs count for nothing; they only told which windows each seed draws. The seeds of ``make drc-draws`` are a
 greedy cover of those draws, each one taken for the windows that it adds.
+
+The first round left four windows, (8, 11), (8, 12), (14, 7) and (14, 9), which none of its probes placed. The
+second round probed 178 further seeds between 1000 and 1447 in the same way, one core each, and found each of
+the four in two to five of them: (8, 12) in seeds 1011, 1059 and 1086; (14, 9) in 1015, 1026, 1047, 1411 and
+1418; (14, 7) in 1019, 1041, 1048, 1057 and 1068; (8, 11) in 1111 and 1429. No probed seed held two of them,
+so four draws were needed; the lowest seed for each was taken.
 
 Placing a clip on the grid
 --------------------------
@@ -297,6 +305,30 @@ Draws
      - 62
      - 1
      - 254
+   * - 1011
+     - PASS, 846 s on 3 cores
+     - 28,773
+     - 62
+     - 1: (8, 12)
+     - 255
+   * - 1015
+     - PASS, 876 s on 3 cores
+     - 32,194
+     - 62
+     - 1: (14, 9)
+     - 256
+   * - 1019
+     - PASS, 880 s on 3 cores
+     - 30,240
+     - 62
+     - 1: (14, 7)
+     - 257
+   * - 1111
+     - PASS, 852 s on 3 cores
+     - 29,694
+     - 62
+     - 1: (8, 11)
+     - 258
 
 Every draw passed: no marker outside the rule classes that stock blocks break too (13 to 16 classes a draw,
 about 30,000 markers, which the command notes and does not judge).
@@ -304,23 +336,31 @@ about 30,000 markers, which the command notes and does not judge).
 Coverage
 --------
 
-``scripts/drc_windows.py --jobs 14 --require-all`` on the default draw of the release run and the 40 seeded
-draws (the count that ``make drc-draws`` makes):
+``scripts/drc_windows.py --jobs 3 --require-all`` on the 44 seeded draws alone, the 40 of the first round and
+the four of the second (the count that ``make drc-draws`` makes; the default draw is not needed):
 
 .. code-block:: text
 
-   windows drawn together: 254 of the L's 258 (98%), 306 in the bounding box; 3 clips unplaced
-   windows of the L not drawn or unplaced: 4: [(8, 11), (8, 12), (14, 7), (14, 9)]
-   FAIL: 4 windows of the L are not covered
+   /var/cache/.../drc/seed21/drc: 62 windows, 1 unplaced: window61.gds (32 short shapes, as near to (14, 9) as to (15, 9))
+   /var/cache/.../drc/seed24/drc: 62 windows, 1 unplaced: window61.gds (32 short shapes, at (15, 9) with another clip)
+   /var/cache/.../drc/seed88/drc: 62 windows, 1 unplaced: window61.gds (32 short shapes, as near to (14, 9) as to (15, 9))
+   windows drawn together: 258 of the L's 258 (100%), 306 in the bounding box; 3 clips unplaced
+   windows of the L not drawn or unplaced: 0
 
-Windows are counted in columns and rows from the die's origin. The four left lie over two SRAMs: (8, 11) and
-(8, 12) over the fourth SRAM of set 0 (x 76.7 to 85.0 um, y 95.0 to 137.0 um), and (14, 7) and (14, 9) over the
-third SRAM of set 1 (x 133.8 to 142.1 um, y 49.7 to 91.7 um). None of about 150 probed draws placed them. The
-SRAMs are empty cells in the GDS, so such a window holds only the routing above the macro and the cells at its
-edges. The three unplaced clips each hold one cell and nothing else; two of them lie as near to (14, 9) as to
-(15, 9), so one of them may be (14, 9), but they are not counted.
+It exits 0. The same count with the release run's default draw added also gives 258 of 258. One draw alone
+(seed 4) fails it, as ``make drc-draws`` requires:
 
-Release 1.0's three draws covered 133 of the 258 windows on its own GDS; those draws do not count for this one.
+.. code-block:: text
 
-Not done: the windows listed above were not covered by a passing draw on this GDS, and so were not checked. A
-draw that held one of them was not found among the probed seeds, or was found too late to run in this session.
+   FAIL: 196 windows of the L are not covered
+
+Windows are counted in columns and rows from the die's origin. The four windows of the second round lie over two
+SRAMs: (8, 11) and (8, 12) over the fourth SRAM of set 0 (x 76.7 to 85.0 um, y 95.0 to 137.0 um), and (14, 7) and
+(14, 9) over the third SRAM of set 1 (x 133.8 to 142.1 um, y 49.7 to 91.7 um). The SRAMs are empty cells in the
+GDS, so such a window holds only the routing above the macro and the cells at its edges, and the draw favours
+them least. The three unplaced clips each hold one cell and nothing else, and count for no window.
+
+Every window of the L has now passed the deck in at least one draw on this GDS. The deck itself is the flow's,
+and judges the rules that stock blocks keep; the classes that stock blocks break are noted and not judged, as in
+every sign-off run. Release 1.0's three draws covered 133 of the 258 windows on its own GDS; those draws do not
+count for this one.

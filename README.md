@@ -30,7 +30,7 @@ of release 1.0. What changed is the clock tree, the constraints that bound it an
   at a clock gate (run `clock_slew`).
 - `make check-clock-slew` reads the slew at every clock network pin at SS, TT and FF in both modes on the
   routed parasitics, and `make signoff` fails where one is over.
-- 41 passing drc draws on the release GDS cover 254 of the L's 258 windows, up from 133 (run `drc_coverage`).
+- 44 passing seeded drc draws on the release GDS cover all 258 windows of the L, up from 133 (run `drc_coverage`).
 - The three undecided mutant proofs of the second draw are proved with lemmas of the unmutated design (run
   `mutant_proofs_third`), and the four survivors of the default draw are answered by a test and a bound (28)
   and by proofs (17, 96, 97) (run `default_survivors`).
@@ -59,7 +59,7 @@ whose clone `make signoff` builds it as before; it was not rebuilt in this pass.
 | Four neighbors within 4 ((24/L + 1) 816 + 64) cycles | 16,476 cycles against 16,576 at L = 6 (margin 100) | bench run `workload` |
 | Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.55%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `release_1_1` |
 | Power (no target) | 56.9 mW at TT on the workload, 38.5 mW of it in the SRAMs; estimate | run `release_1_1` |
-| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on every draw; 41 draws of 62 windows on the release GDS cover 254 of the L's 258 windows; lvs clean | runs `release_1_1`, `drc_coverage` |
+| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on every draw; 44 seeded draws of 62 windows on the release GDS cover all 258 windows of the L; lvs clean | runs `release_1_1`, `drc_coverage` |
 | Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`; each model within 0.15 ps optimistic and 0.78 ps pessimistic of flat timing, reset bounds within 0.18 ps; the abstract leaves the notch free | runs `release_1_1`, `handoff_views` |
 | Bit-exact against the reference model | every report, profile word read and residual summary in the bench runs; gate-level runs of the final netlist pass | bench, gatesim |
 
@@ -88,16 +88,15 @@ Closed:
 - The flow's routed repair and reports time as sign-off does, within 0.3 ps at SS, TT and FF (run
   `flow_timer`).
 - The whole sign-off in both modes, and the project's own checks on the routed netlist.
+- DRC on every window of the L: the 44 seeds of `make drc-draws` each pass on the release GDS (SHA-256
+  `e8d40ca3...`) and together cover all 258 windows that hold part of the L; the last four seeds add the four
+  windows over two SRAMs that the draw favours least (run `drc_coverage`).
 - The second mutant draw's seven survivors are each proved to change nothing at the ports: four by `pdr`, three
   by lemmas of the unmutated design and a strengthened induction (`make mutant-proofs`, runs
   `bench_mutants_coverage`, `mutant_proofs_third`).
 
 Open:
 
-- DRC: the 41 passing draws on the release GDS (the default and the 40 seeds of `make drc-draws`) cover 254 of
-  the L's 258 windows. The four left, (8, 11) and (8, 12) over set 0's fourth SRAM and (14, 7) and (14, 9) over
-  set 1's third, came up in none of about 150 probed draws, since the draw favours windows with more layout,
-  and were not checked. `make drc-draws` fails while they stay uncovered (run `drc_coverage`).
 - The second mutant draw (`--seed 2`) still catches 13 of 20 control mutants, one short of the bar, since the
   sign-off command counts only its own proofs. Two of its survivors' proofs, and two of the default draw's
   (17, 97), hold only for compute resets of at least the specified 32 cycles: the lemma model shows that a
@@ -195,9 +194,9 @@ routed DEF, and `make check-views-bad` runs the same check on eight damaged copi
 the ports, with the bound on the regenerated estimate, and requires each method to find its bad inputs
 different. It is not part of CI, takes about two hours, and fails while any of these proofs is undecided.
 
-`make drc-draws` runs the seeded drc draws of the release on the final GDS, 4 cores a draw, and counts with
-`scripts/drc_windows.py` the windows of the L that they and `make signoff`'s default draw cover. It fails while
-a window of the L is left uncovered, and is not part of CI (about 9 minutes a draw).
+`make drc-draws` runs the 44 seeded drc draws of the release on the final GDS, 4 cores a draw, and counts with
+`scripts/drc_windows.py` the windows of the L that they cover. It fails while a window of the L is left
+uncovered, or if one draw alone covers them all, and is not part of CI (10 to 15 minutes a draw).
 
 Tools the project needs: the `signoff` command, Verilator, OpenROAD, Yosys, KLayout with its Python module,
 Python 3 with NumPy (only to regenerate the constant tables), GNU make and bash, and the synthesis,
