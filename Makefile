@@ -18,11 +18,11 @@ CHECKS := $(BUILD)/checks
 
 # INPUT STAMPS
 # A stage runs again when the content of its inputs or settings changes, never for a date alone: its stamp,
-# a list of hashes, is rewritten only when that list differs.
+# a list of hashes, is rewritten only when that list differs. Each make writes its own temporary list, since two
+# makes in one build folder once removed each other's and stopped.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { echo '$(2)'; sha256sum $(1); } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SYNTHESIS
