@@ -32,6 +32,8 @@ report_layout = env STAGE_DIR=$(1) STAGE_IN=$(2) CORNER=$(4) FUNCTIONAL_TIMING=1
 # Simulator templates for the scan and reset checks: {top} is the bench, {files} a file list.
 SIM ?= $(POPPY) sim --threads 4 --top {top} -f {files}
 SIM_GATE ?= $(POPPY) sim -nospecify --threads 4 --top {top} -f {files}
+# One thread a run, for sweeps that start several runs side by side (make short-reset).
+SIM_SWEEP ?= $(POPPY) sim --threads 1 --top {top} -f {files}
 
 # $(call equivalence,FOLDER,NETLIST,STAGES): the netlist against the RTL, scan held off and its outputs left out.
 equivalence = THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) "$(SLOW_LIBS)" "$(LANES)" "$(RTL_FILES)"
