@@ -13,7 +13,7 @@ PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
 .PHONY: synth floorplan place cts route gds views check-views check-views-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
-    picture mutant-proofs FORCE
+    picture mutant-proofs short-reset FORCE
 .DELETE_ON_ERROR:
 
 # INPUT STAMPS
@@ -376,6 +376,24 @@ mutant-proofs:
 	python3 tests/formal/regen_bound.py --tone-bits 17 > $(BUILD)/formal/regen_bound_17.txt; \
 	grep '^FAIL' $(BUILD)/formal/regen_bound_17.txt || { echo "the bound held for 17-bit tones"; failed=1; }; \
 	exit $$failed
+
+# SHORT COMPUTE RESETS
+# rst_n held low over 0 to 34 clk edges, falling at every cycle of a two-resource measurement, each reset
+# followed by a commit and a fresh measurement that are compared with a cleanly reset block at the ports, and
+# by a profile read before any commit. Lengths of 32 or more must match; shorter ones are reported. A copy of
+# the RTL whose datapath clock gate stays shut in reset must fail at lengths of 32 or more. Not part of CI:
+# about 8 minutes with three one-thread simulations.
+SHORT_RESET := $(BUILD)/short_reset
+SHORT_RESET_LENGTHS ?= 0:34
+SHORT_RESET_OFFSETS ?= -8:499
+
+short-reset:
+	@mkdir -p $(SHORT_RESET)
+	! python3 scripts/short_reset.py --sim '$(SIM_SWEEP)' --out-dir $(SHORT_RESET)/gate_shut \
+	    --patch tests/short_reset/datapath_gate_shut.diff --lengths 32:33 --offsets 34:37 > $(SHORT_RESET)/gate_shut.txt
+	grep -E '^short reset: FAIL \(.*[0-9]+ points of length 32 or more differ' $(SHORT_RESET)/gate_shut.txt
+	python3 scripts/short_reset.py --sim '$(SIM_SWEEP)' --out-dir $(SHORT_RESET)/sweep --lengths=$(SHORT_RESET_LENGTHS) \
+	    --offsets=$(SHORT_RESET_OFFSETS) | tee $(SHORT_RESET)/sweep.txt; exit $${PIPESTATUS[0]}
 
 ci:
 	$(MAKE) signoff-checks
