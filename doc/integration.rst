@@ -237,6 +237,11 @@ Both clocks must run during either reset. The two resets may be asserted alone o
 either order: the engine specification's section on resets gives what each clears. The block assumes that each
 reset reaches every register and output gate that it drives within 1 ns of its source, and cuts hold on both.
 
+``rst_n`` must be free of glitches. An RTL sweep found no effect at the ports for any ``rst_n`` held over one
+``clk`` edge or more, but a pulse between two edges gives a synchronized reset of two edges, which can leave the
+despread holding a tone behind its closed clock gate. The next report is then wrong, and a profile read before
+the next commit holds ``ahb_hreadyout`` low until a further compute reset (run ``short_reset``).
+
 In the timing models ``rst_n`` and ``hresetn`` are asynchronous pins with a recovery arc against ``clk`` and
 ``hclk``. The arc holds the delay from the pin to the block's furthest reset endpoint plus that endpoint's
 recovery time, tabled over the pin's input transition. At a sharp input edge it is:

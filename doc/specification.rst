@@ -704,8 +704,10 @@ synchronized signal takes one more edge.
      - 8 ``hclk`` cycles (20 ns)
 
 In parallel with this chain the domain's own control flops reset and its clock gates open within two edges of its
-clock. The pipelines add nothing, because their valid bits are control flops that clear at the first edge and
-their data flops are not read afterwards. ``rst_n`` thus has 2.5 times the need and ``hresetn`` 6.9 ns to spare.
+clock. The pipelines add nothing, because their valid bits are control flops that clear at the first edge at which
+their clock gate is open and their data flops are not read afterwards. A synchronized reset of three edges or
+more clears them, and ``rst_n`` held over one edge already gives three. A pulse between two edges gives only two,
+which can leave the despread's valid bit set behind its closed gate, so ``rst_n`` must be free of glitches. ``rst_n`` thus has 2.5 times the need and ``hresetn`` 6.9 ns to spare.
 Each synchronized reset also releases two edges after its port, which adds two cycles of margin to both. In mode
 shift both clocks run at 100 MHz and the chain takes at most seven periods, which both minimums cover.
 

@@ -4,7 +4,7 @@ Compute resets shorter than the minimum
 The specification asks for ``rst_n`` low over at least 32 ``clk`` cycles (Specification, Resets, Minimum
 lengths). The lemma model of the decision window showed that a compute reset of two edges can leave the
 despread's output valid bit set behind its closed clock gate (Third attempt at the undecided mutant proofs, The
-decision window), but no simulation of it was run. Here we ran one, on the frozen RTL at commit 8f63867, to see
+decision window), but no simulation of it was run. Here we ran one, on the frozen RTL at commit 9672e07, to see
 whether such a reset, during a measurement, changes anything at the ports afterwards.
 
 Method

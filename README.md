@@ -101,7 +101,12 @@ Open:
   sign-off command counts only its own proofs. Two of its survivors' proofs, and two of the default draw's
   (17, 97), hold only for compute resets of at least the specified 32 cycles: the lemma model shows that a
   two-cycle reset during a measurement can leave the despread's valid bit set behind a closed clock gate.
-  Whether a port shows it under such a short reset was not examined (runs `mutant_proofs_third`,
+  An RTL sweep (`make short-reset`, run `short_reset`) of `rst_n` held over 0 to 34 clk edges at every cycle
+  of a measurement finds no port difference from one edge on, 32 to 34 included. Only a pulse that spans no
+  clk edge leaves the despread holding a pass's last tone: the next report then has a wrong peak tap (at six
+  of eight offsets also a wrong RSRP), and a profile read before the next commit holds `ahb_hreadyout` low. At
+  two other offsets a report queued before the pulse still leaves. The integration notes ask for a glitch-free
+  `rst_n`; the netlist and the mutants under such a pulse were not examined (runs `mutant_proofs_third`,
   `default_survivors`).
 - The bound on the regenerated estimate (survivor 28) is computed on the arithmetic of the specification, not
   proved on the RTL; the RTL's match to that arithmetic rests on the bench (run `default_survivors`).
@@ -193,6 +198,11 @@ routed DEF, and `make check-views-bad` runs the same check on eight damaged copi
 `make mutant-proofs` proves, one survivor at a time, that the survivors of both mutant draws change nothing at
 the ports, with the bound on the regenerated estimate, and requires each method to find its bad inputs
 different. It is not part of CI, takes about two hours, and fails while any of these proofs is undecided.
+
+`make short-reset` holds `rst_n` low over 0 to 34 clk edges at every cycle of a measurement in an RTL simulation,
+and compares the ports afterwards with a cleanly reset block. It fails where a reset of the specified 32 edges or
+more differs, and requires a copy of the RTL whose datapath clock gate stays shut in reset to fail. It is not
+part of CI (about 7 minutes on three cores).
 
 `make drc-draws` runs the 44 seeded drc draws of the release on the final GDS, 4 cores a draw, and counts with
 `scripts/drc_windows.py` the windows of the L that they cover. It fails while a window of the L is left
