@@ -360,6 +360,22 @@ SRAMs: (8, 11) and (8, 12) over the fourth SRAM of set 0 (x 76.7 to 85.0 um, y 9
 GDS, so such a window holds only the routing above the macro and the cells at its edges, and the draw favours
 them least. The three unplaced clips each hold one cell and nothing else, and count for no window.
 
+``make drc-draws`` end to end
+-----------------------------
+
+The whole target was then run in the working build, whose GDS is the same file (``e8d40ca3``): all 44 draws
+again through the Makefile's rule, four at a time on 3 cores each, and then the count. Every draw passed in 744
+to 976 s, each with the same number of stock markers as its first-round draw, and the count gave the lines
+above and exited 0, after the one-draw check had failed as required. The first draw of seed 201 in this run
+also passed, but a second make started on the same target was refused by the command and overwrote its log,
+so that draw was run once more (744 s, PASS).
+
+.. code-block:: text
+
+   FAIL: 196 windows of the L are not covered
+   windows drawn together: 258 of the L's 258 (100%), 306 in the bounding box; 3 clips unplaced
+   windows of the L not drawn or unplaced: 0
+
 Every window of the L has now passed the deck in at least one draw on this GDS. The deck itself is the flow's,
 and judges the rules that stock blocks keep; the classes that stock blocks break are noted and not judged, as in
 every sign-off run. Release 1.0's three draws covered 133 of the 258 windows on its own GDS; those draws do not

@@ -90,7 +90,8 @@ Closed:
 - The whole sign-off in both modes, and the project's own checks on the routed netlist.
 - DRC on every window of the L: the 44 seeds of `make drc-draws` each pass on the release GDS (SHA-256
   `e8d40ca3...`) and together cover all 258 windows that hold part of the L; the last four seeds add the four
-  windows over two SRAMs that the draw favours least (run `drc_coverage`).
+  windows over two SRAMs that the draw favours least. `make drc-draws` passed end to end on the working build
+  at commit 609c4f4 (run `drc_coverage`).
 - The second mutant draw's seven survivors are each proved to change nothing at the ports: four by `pdr`, three
   by lemmas of the unmutated design and a strengthened induction (`make mutant-proofs`, runs
   `bench_mutants_coverage`, `mutant_proofs_third`).
