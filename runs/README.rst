@@ -237,7 +237,7 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - SIGNOFF PASS under the release bars; drc 0 on 62 windows, lvs clean
      - 53.0% at first placement
-   * - `short_reset <short_reset.rst>`_, commit 9672e07, make short-reset
+   * - `short_reset <short_reset.rst>`_, commit 7ef0bba, make short-reset
      - compute resets of 0 to 34 edges during a measurement, RTL
      - 
      - 

@@ -4,7 +4,7 @@ Compute resets shorter than the minimum
 The specification asks for ``rst_n`` low over at least 32 ``clk`` cycles (Specification, Resets, Minimum
 lengths). The lemma model of the decision window showed that a compute reset of two edges can leave the
 despread's output valid bit set behind its closed clock gate (Third attempt at the undecided mutant proofs, The
-decision window), but no simulation of it was run. Here we ran one, on the frozen RTL at commit 9672e07, to see
+decision window), but no simulation of it was run. Here we ran one, on the frozen RTL, to see
 whether such a reset, during a measurement, changes anything at the ports afterwards.
 
 Method
@@ -33,8 +33,10 @@ A data phase held for 2,000 ``hclk`` cycles counts as a difference at ``ahb_hrea
 it with a 40-cycle compute reset. The grid is every length from 0 to 34 and every offset from -8 (two cycles
 after the last tone on the stream) to 499 (past the end of the symbol), 17,780 points. The target fails where a
 point of length 32 or more differs or draws a simulator message, where a simulation fails or stops early, or
-where a line does not parse or a point is missing. Shorter lengths are reported only. The run took 6 min 19 s
-on three cores (three one-thread simulations, 97 million ``clk`` cycles), bad input included.
+where a line does not parse or a point is missing. Shorter lengths are reported only. The target ran on commit
+7ef0bba in the working build in 8 min 14 s on three cores, bad input included (three one-thread simulations, 97
+million ``clk`` cycles). An earlier run of the same bench and script, before the Makefile's stamp change, gave the
+same results in 6 min 19 s.
 
 Results
 -------
