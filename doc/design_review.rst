@@ -175,9 +175,51 @@ covers the fault.
      - minor
      - The nets between the ports and their buffers are held once buffered.
      - electrical in the sign-off run (run ``outline_53``)
+   * - S1
+     - A spare flop with its clock pin tied is an unclocked register to the timer, which the sign-off's
+       constrained check does not pass, and the stitching stage stops on a flop clocked from neither clock.
+     - serious
+     - Each spare flop's clock pin is on its clock's port net before the tree is built, ahead of every clock gate,
+       and the tree takes it as a sink.
+     - the whole sign-off with the spares in, and the spare check's clock item (run ``release_1_2``)
+   * - S2
+     - Spares inserted straight after global placement come before scan stitching, which takes every scan flop
+       into the chains by location, so the spare flops would be stitched and the chains lengthened.
+     - serious
+     - The spare stage runs after stitching and before detailed placement. The scan check, the floorplan check
+       and the scan shift simulation know a spare flop by its prefix, an unread output and tied inputs.
+     - the floorplan check and the scan shift simulation on a functional flop left outside every chain, and on
+       one renamed to the prefix, which must fail
+   * - S3
+     - The router's repair steps size, remove and rebuild cells put in by hand unless ``dont_touch`` holds them,
+       and repair runs in four later stages.
+     - serious
+     - Spares, their tie cells and tie nets are fixed and ``dont_touch``. The flops are released only for the
+       trunk and the trees, which stop on a held sink, and held again before any sizing or repair.
+     - the spare check on the final layout, which must fail on a removed spare, a connected output, a changed
+       tie and a moved spare
+   * - S4
+     - A record run and a release run on the same commit compare the release against the previous release's
+       record, whose cell area the spares move by more than the record's 2%.
+     - minor
+     - The record run is made on one commit, the record alone is committed, and the release run is made on that
+       commit.
+     - run ``release_1_2`` from two clean clones, with the same GDS
+   * - S5
+     - A metal-only change that starts from a rebuild depends on the router repeating itself exactly, and a
+       frozen check against a drifted rebuild would pass while no longer matching the released masks.
+     - serious
+     - The released routed DEF ships with the hand-off views, and its SHA-256 and the GDS's stand in the
+       README and in ``runs/release_1_2.sha256``. A change starts from that DEF, and ``make check-release``
+       compares a rebuild with both hashes. The DEF is not committed, since routed databases stay out of the
+       repository by the requirements.
+     - ``make check-release`` on a rebuild of the release commit, and on the release 1.1 hashes, which must fail
+       (run ``release_1_2``)
 
 R21 and R22 came from the first whole sign-off run on the routed layout, and the specification's floorplan
-section was changed to match. R23 to R26 came from the closure and hand-off pass.
+section was changed to match. R23 to R26 came from the closure and hand-off pass. S1 to S5 came from a
+review of the spare-cell plan for release 1.2 against the flow, the project's checks and the sign-off command's
+help, before the spare stage was written.
 
 RTL assertions, active in every run:
 

@@ -292,6 +292,168 @@ synthesis's unit areas. The outline is fixed at RTL freeze. The freeze was first
 169.02 um, which gave 53.5%, and the outline above, at 53.0% and with a bounding box of 27,823 um2, replaced it
 once before the release. It is the frozen outline from then on.
 
+Spare cells
+-----------
+
+From release 1.2 on, a fix found late in the modem's schedule is made in the metal layers alone, on the base
+layers of the released macro. The block therefore carries clusters of unused cells that such a change can wire
+in. The fixes we plan for are small: a sticky flag or a changed compare on the ``clk`` side, a register bit or a
+read-back field on the ``hclk`` side, a changed constant, or an extra term in an enable. Each needs a flop of its
+own clock, a few two-input gates, an inverter or a multiplexer.
+
+Each cluster holds the same 39 cells, all LVT (SLVT is held to 25% of the cells and is kept for timing), in
+drives of x1 and x2, which suit the short wires of a patch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 8 36
+
+   * - kind
+     - cell
+     - count
+     - use in a fix
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 4
+     - a sticky flag, a register bit, a pipeline stage; the scan flop that the registers of both clocks use
+   * - inverter, buffer
+     - ``INVx1``, ``INVx2``, ``BUFx2``
+     - 4, 2, 2
+     - a changed polarity, a repowered branch
+   * - two-input gate
+     - ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``XNOR2x1``
+     - 5, 5, 2, 2
+     - an extra term in an enable, a changed compare or constant bit
+   * - complex gate
+     - ``AOI22x1``, ``AO22x1``, ``OAI22x1``
+     - 3, 3, 2
+     - a multiplexer (an ``AO22`` with an inverter on one select leg, since the LVT library has no ``MUX2``)
+   * - tie
+     - ``TIELOx1``, ``TIEHIx1``
+     - 4, 1
+     - the tie-low cells hold every input of the cluster; the tie-high cell's output is free for a change that needs
+       a constant one
+
+A cluster's four flops are shared between ``clk`` and ``hclk`` in proportion to the clocks of the registers that
+place it: a cluster with 5% or more ``hclk`` registers has at least one ``hclk`` flop, and one with 5% or more
+``clk`` registers keeps at least one ``clk`` flop. The AHB front end's 25 flops with an asynchronous reset have no
+spare of their kind. A fix there uses a spare scan flop with the synchronized fabric reset.
+
+Clusters
+~~~~~~~~
+
+There are 22 clusters, 858 cells in all, about 1.4% of the placed cells. They are weighted by where fixes land and
+by how far a patch's wires would otherwise run. Each cluster stands at the mean position of a group of its units'
+registers after the first global placement, so it follows the data flow as the placer laid it out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 10 20
+
+   * - clusters
+     - units
+     - count
+     - registers split
+   * - ``lanes0`` to ``lanes3``
+     - correlator lanes
+     - 4
+     - by halves
+   * - ``regen0`` to ``regen2``
+     - regenerate-subtract
+     - 3
+     - by halves
+   * - ``bus0`` to ``bus2``
+     - AHB-Lite slave, configuration registers and crossings, reset synchronizers
+     - 3
+     - by halves
+   * - ``peak0`` to ``peak2``
+     - peak search and RSRP
+     - 3
+     - by halves
+   * - ``residual0`` to ``residual3``
+     - residual buffer control, one in each pair's pin channel of both rows
+     - 4
+     - by channel
+   * - ``seq0``
+     - sequencer
+     - 1
+     -
+   * - ``hub0``
+     - sequence generator and despread
+     - 1
+     -
+   * - ``fifo0``, ``profile0``
+     - report FIFO, profile store
+     - 1 each
+     -
+   * - ``ingress0``
+     - tone ingress, in the strip beside the tone pins
+     - 1
+     -
+
+"By halves" splits a group's registers at the median of its longer extent until there is one part for each
+cluster. A residual row is 42 um tall and its pin channels are the only rows among its SRAMs, so each channel has a
+cluster of its own, at the mean of the residual buffer's registers in that channel. A cluster is a block four rows
+tall (about 4.5 um wide) on legal sites, at the free place nearest to its anchor. None stands in the notch, in an
+SRAM's 2 um halo, in the 4 um between the two pairs of a row (all halo), or within 1.5 um of the compute clock's
+trunk, which rises from the ``clk`` pin to the notch's level. Every spare and tie cell is fixed.
+
+Reach
+~~~~~
+
+From every logic cell of the final layout the nearest spare of each kind (flop, inverter or buffer, two-input
+gate, complex gate) lies within 45 um, and from every register the nearest spare flop of its own clock, both
+measured between cell centres along the axes. The bound allows for the pin channels of set 1, whose upper ends
+are about 40 um from the nearest rows outside the row. The spare check measures it on the routed layout.
+
+Ties and clocks
+~~~~~~~~~~~~~~~
+
+Every input of a spare is tied low through a tie cell of its own cluster, at most 20 inputs a tie cell, and
+every output is left unconnected. The spares, their tie cells and tie nets are ``dont_touch``, so that no repair
+sizes, moves or removes them.
+
+Each spare flop's clock pin is on its own clock's port net (``clk`` or ``hclk``, ahead of every clock gate) before
+the tree is built, so the tree takes it as a sink. A flop with its clock pin tied would be an unclocked register
+to the timer, which the sign-off's constrained check does not pass. The tree builder stops on a ``dont_touch``
+sink, so the spare flops are released for the trunk and the trees and held again before the tree's sizing and the
+timing repair. The 88 spare flop clock pins (83 on ``clk``, 5 on ``hclk``) cost clock power, which the run
+record of release 1.2 gives against release 1.1.
+
+Scan
+~~~~
+
+A spare flop's ``D``, ``SI`` and ``SE`` are tied low, and it stays outside the scan chains while unused. The
+stitching stage runs before the spares are inserted and never sees them. The scan check, the floorplan check
+and the scan shift simulation take a flop as a spare only if its name has the prefix, its ``QN`` drives nothing
+and its inputs are on tie cells. A functional flop outside every chain still fails them.
+
+A change that uses a spare flop keeps full scan by joining it to a chain of its own clock, next to the chain
+stage nearest to it: ``SE`` goes to the scan enable net that feeds that stage, ``SI`` to the net that fed the next
+stage's ``SI`` (the previous stage's ``QN``), and the next stage's ``SI`` to the spare's ``QN``. The scan flops have
+``QN`` only, so each added stage inverts once more, which the scan shift simulation traces. The chain grows by one
+flop, against the limit of 1,000.
+
+Finding them
+~~~~~~~~~~~~
+
+Every spare is named ``spare_<cluster>_<kind><n>`` (for example ``spare_regen1_nand2_3``), and its tie nets
+``spare_<cluster>_low<n>``. The spare stage writes the list of spares, one line each with the name, kind, cell,
+location, orientation, cluster, clock and the tie net of each input. ``doc/spare_cells.tsv`` is that list as
+generated by the spare stage of the release build, copied by ``make spare-list``, and a build fails its sign-off
+target when its own list differs.
+
+The spare check compares the final layout with the list written at insertion: the same cells, kinds, places and
+ties, each output unread and each flop's clock pin on its tree, and the reach bound. It fails when one of them
+differs or is missing.
+
+Cost
+~~~~
+
+The 858 cells take 106 um2 of sites, 0.48% of the L's core. The 53% starting utilization is taken on the scan
+netlist before the spares go in, so it is unchanged. Area, leakage at TT, clock power and utilization against
+release 1.1 are given in the run record of release 1.2.
+
 Cycle budget
 ------------
 
