@@ -58,7 +58,8 @@ $(eval $(call layout_stage,5_grid,power_grid,$(PLACE)/4_taps.odb))
 $(eval $(call layout_stage,6_scan,scan_swap,$(PLACE)/5_grid.odb))
 $(eval $(call layout_stage,7_global,global_place,$(PLACE)/6_scan.odb,flow/regions.tcl flow/region_boxes.tcl,REGIONS=$(REGIONS)))
 $(eval $(call layout_stage,8_stitch,scan_stitch,$(PLACE)/7_global.odb))
-$(eval $(call layout_stage,9_placed,detail_place,$(PLACE)/8_stitch.odb))
+$(eval $(call layout_stage,8b_spares,spares,$(PLACE)/8_stitch.odb,flow/region_boxes.tcl))
+$(eval $(call layout_stage,9_placed,detail_place,$(PLACE)/8b_spares.odb))
 
 floorplan: $(PLACE)/5_grid.odb
 

@@ -38,6 +38,18 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SPARE FLOPS
+# The spare stage holds every spare with dont_touch, but the tree builder stops on a held sink, and the trunk
+# moves every load of the clk net. The spare flops are released for the trunk and the trees alone, and held
+# again before any sizing or repair.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend spare_flops $inst
+        $inst setDoNotTouch 0
+    }
+}
+
 # TRUNK
 # The compute clock enters on the south edge under the lane array. Its trunk runs straight north on the pin's
 # column to the level of the mean of its registers, with a buffer every 30 um or less, and the tree is built
@@ -76,6 +88,10 @@ puts "trunk: [llength $trunk_cells] buffers at x $trunk_x um from y $trunk_botto
 # corner, and its skew is held to the 30 ps that registers on port paths may stand from the mean.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx12f_ASAP7_75t_L -no_inverters -max_sink_slew 60 -max_skew 30
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
+puts "spare flops held again after the trees: [llength $spare_flops]"
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a leaf buffer of its own, of the size of the free compute tree's leaf whose driver is nearest
