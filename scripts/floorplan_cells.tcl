@@ -75,6 +75,9 @@ foreach inst [$block getInsts] {
     }
     set bbox [$inst getBBox]
     set name [expr {[dict exists $unit [$inst getName]] ? [dict get $unit [$inst getName]] : "other"}]
+    if {[string match spare_* [$inst getName]]} {
+        set name spare
+    }
     set kind [expr {[$master isBlock] ? "macro" : "cell"}]
     puts $table [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%s" $kind $name [expr {double([$bbox xMin]) / $dbu}] \
                      [expr {double([$bbox yMin]) / $dbu}] [expr {double([$bbox xMax]) / $dbu}] \

@@ -11,8 +11,10 @@ GROUPS = [
     ("peak, RSRP, profile, report", ["u_peak_rsrp", "u_profile_store", "u_report_fifo"], 0xd63ab0),
     ("ingress, residual buffer", ["u_tone_ingress", "u_residual_buffer"], 0xe31a1c),
     ("AHB-Lite, configuration, resets", ["u_ahb_slave", "u_config_regs", "u_compute_reset", "u_fabric_reset"], 0x1f4e9c),
+    ("spare cells, clusters framed", ["spare"], 0x000000),
     ("clock tree, hold and port buffers", ["clock", "other"], 0x9a9a9a),
 ]
+OTHER = len(GROUPS) - 1
 SIDES = [
     ("tone", "tone stream in, M4", 0xe31a1c),
     ("rpt", "report stream out, M4", 0xd63ab0),
@@ -74,8 +76,21 @@ def main():
     # CELLS BY UNIT
     unit_group = {unit: index for index, (_, units, _) in enumerate(GROUPS) for unit in units}
     for name, x0, y0, x1, y1, _ in rows["cell"]:
-        index = unit_group.get(name, len(GROUPS) - 1)
+        index = unit_group.get(name, OTHER)
         top.shapes(layer(f"group{index}", 10 + index)).insert(box(x0, y0, x1, y1))
+
+    # SPARE CLUSTERS
+    clusters = collections.defaultdict(list)
+    for name, x0, y0, x1, y1, instance in rows["cell"]:
+        if name == "spare":
+            clusters[instance.split("_")[1]].append((x0, y0, x1, y1))
+    for cells in clusters.values():
+        x0 = min(cell[0] for cell in cells) - 2.0
+        y0 = min(cell[1] for cell in cells) - 2.0
+        x1 = max(cell[2] for cell in cells) + 2.0
+        y1 = max(cell[3] for cell in cells) + 2.0
+        frame = [db.DPoint(x0, y0), db.DPoint(x1, y0), db.DPoint(x1, y1), db.DPoint(x0, y1), db.DPoint(x0, y0)]
+        top.shapes(layer("cluster", 5)).insert(db.DPath(frame, 0.9))
 
     # OUTLINE, NOTCH AND SRAMS
     top.shapes(layer("die", 1)).insert(db.DPolygon([db.DPoint(x, y) for x, y in corners]))
@@ -155,6 +170,10 @@ def main():
             properties.frame_color = 0x000000
             properties.dither_pattern = 0
             properties.width = 2
+        elif name == "cluster":
+            properties.fill_color = 0x000000
+            properties.frame_color = 0x000000
+            properties.dither_pattern = 0
         elif name == "label":
             properties.frame_color = 0x000000
             properties.fill_color = 0x000000
