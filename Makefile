@@ -271,8 +271,10 @@ signoff: gds route check-feed-points
 	test $$status -eq 0
 
 # CHECKS
-# The floorplan and scan check, on the first legal placement after stitching, and on two damaged copies of
-# it, which must fail: one with a macro, a pin and a chain out of place, one on the outline before freeze.
+# The floorplan and scan check, on the first legal placement after stitching, and on damaged copies of it,
+# which must fail: one with a macro, a pin and a chain out of place, one on the outline before freeze, one
+# with a functional flop taken out of its chain, the same flop renamed to the spare prefix, and a spare flop
+# stitched into a chain.
 check-floorplan: $(PLACE)/9_placed.odb
 	@mkdir -p $(CHECKS)
 	DEF=$(PLACE)/9_placed.def SCAN_DEF=$(PLACE)/6_scan.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan.txt | \
@@ -290,6 +292,16 @@ check-floorplan-bad: $(PLACE)/9_placed.odb
 	    > $(CHECKS)/floorplan_outline_bad.txt 2>&1 || true
 	@grep -E '^FAIL (outline|utilization)' $(CHECKS)/floorplan_outline_bad.txt
 	@grep -q '^FAIL utilization' $(CHECKS)/floorplan_outline_bad.txt
+	$(call floorplan_damaged,floorplan_chain_gap)
+	@grep -q '^FAIL scan_chains: 1 scan flop on no chain (' $(CHECKS)/floorplan_chain_gap.txt
+	$(call floorplan_damaged,floorplan_spare_renamed)
+	@grep -q '^FAIL scan_chains: spare_[a-z0-9_]* is named as a spare but in use (QN drives' $(CHECKS)/floorplan_spare_renamed.txt
+	$(call floorplan_damaged,floorplan_spare_stitched)
+	@grep -q '^FAIL scan_chains: chain 15 passes spare flop spare_' $(CHECKS)/floorplan_spare_stitched.txt
+
+# $(call floorplan_damaged,CASE): the check with tests/cases/CASE.tcl applied, its FAIL lines shown.
+floorplan_damaged = DEF=$(PLACE)/9_placed.def SCAN_DEF=$(PLACE)/6_scan.def DAMAGE=tests/cases/$(1).tcl \
+    openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/$(1).txt 2>&1 || true; grep -E '^FAIL' $(CHECKS)/$(1).txt
 
 # SCAN SHIFT AND RESET
 # Shift through every chain of a netlist, and four-state reset on it: the placed one in CI, the routed one at

@@ -40,6 +40,9 @@ set cells {}
 set cell_area 0.0
 set slvt_count 0
 set logic_count 0
+set spare_prefix spare_
+set spare_cells 0
+set spare_logic 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -49,8 +52,11 @@ foreach inst [$block getInsts] {
     }
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]
+    set spare [string match $spare_prefix* [$inst getName]]
+    incr spare_cells $spare
     if {[$master getType] eq "CORE"} {
         incr logic_count
+        incr spare_logic $spare
         if {[string match *_SL [$master getName]]} {
             incr slvt_count
         }
@@ -130,8 +136,9 @@ result utilization [expr {abs($utilization - 0.53) <= 0.003}] \
          $scan_area $core_area [expr {100 * $utilization}]]
 
 set slvt_share [expr {double($slvt_count) / max($logic_count, 1)}]
-result slvt_share [expr {$slvt_share <= 0.25}] [format "%d of %d logic cells, %.1f%% (at most 25%%)" \
-                                                    $slvt_count $logic_count [expr {100 * $slvt_share}]]
+result slvt_share [expr {$slvt_share <= 0.25}] \
+    [format "%d of %d logic cells, %.1f%% (at most 25%%); the logic cells include %d spare cells (%d with tie cells)" \
+         $slvt_count $logic_count [expr {100 * $slvt_share}] $spare_logic $spare_cells]
 
 # REGION DENSITY
 # Cell area over the free row area of each region of the floorplan, by cell centres. The regions are those
@@ -412,7 +419,45 @@ proc chain_loads {net} {
     return $found
 }
 
-set scan_flops [lmap inst $cells {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+# A flop with the spare prefix stays off the chains until a change takes it. It counts as a spare only while
+# its QN drives nothing and D, SI and SE sit on nets of a tie cell, so that a functional flop renamed to the
+# prefix still fails.
+proc tie_net {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    expr {[llength $drivers] == 1 && [regexp {^TIE(LO|HI)} [[[[lindex $drivers 0] getInst] getMaster] getName]]}
+}
+
+proc spare_uses {inst} {
+    set uses {}
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {$loads} {
+            lappend uses [expr {$loads == 1 ? "QN drives 1 pin" : "QN drives $loads pins"}]
+        }
+    }
+    foreach pin {D SI SE} {
+        if {![tie_net [[$inst findITerm $pin] getNet]]} {
+            lappend uses "$pin not on a tie cell"
+        }
+    }
+    return $uses
+}
+
+set scan_flops {}
+set spare_flops {}
+foreach inst $cells {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        if {[string match $spare_prefix* [$inst getName]]} {
+            lappend spare_flops $inst
+        } else {
+            lappend scan_flops $inst
+        }
+    }
+}
 set seen [dict create]
 set chain_errors {}
 set lengths {}
@@ -435,6 +480,9 @@ for {set index 0} {$index < 16} {incr index} {
             break
         }
         dict set seen $flop $index
+        if {$flop in $spare_flops} {
+            lappend chain_errors "chain $index passes spare flop [$flop getName]"
+        }
         incr length
         if {[source_port [[$flop findITerm CLK] getNet]] ne $clock} {
             lappend chain_errors "chain $index: [$flop getName] is not on $clock"
@@ -449,17 +497,36 @@ for {set index 0} {$index < 16} {incr index} {
     }
     lappend lengths $length
 }
-set unchained [expr {[llength $scan_flops] - [dict size $seen]}]
-if {$unchained} {
-    lappend chain_errors "$unchained scan flops on no chain"
+set unchained [lmap inst $scan_flops {expr {[dict exists $seen $inst] ? [continue] : [$inst getName]}}]
+if {[llength $unchained]} {
+    lappend chain_errors [format "%d scan %s on no chain (%s%s)" [llength $unchained] \
+                              [expr {[llength $unchained] == 1 ? "flop" : "flops"}] [join [lrange $unchained 0 2] ", "] \
+                              [expr {[llength $unchained] > 3 ? ", ..." : ""}]]
 }
+
+# SPARE FLOPS
+set chained_spares [lmap inst $spare_flops {expr {[dict exists $seen $inst] ? [$inst getName] : [continue]}}]
+set used_spares {}
+foreach inst $spare_flops {
+    set uses [spare_uses $inst]
+    if {[llength $uses]} {
+        lappend used_spares "[$inst getName] is named as a spare but in use ([join $uses ", "])"
+    }
+}
+lappend chain_errors {*}[lrange $used_spares 0 2]
+if {[llength $used_spares] > 3} {
+    lappend chain_errors "[llength $used_spares] flops named as spares are in use"
+}
+puts [format "spare flops: %d named %s*, %s on a chain, %s in use" [llength $spare_flops] $spare_prefix \
+          [expr {[llength $chained_spares] ? [llength $chained_spares] : "none"}] \
+          [expr {[llength $used_spares] ? [llength $used_spares] : "none"}]]
 set clk_lengths [lrange $lengths 0 14]
 set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
 if {$spread > 1} {
     lappend chain_errors "clk chains differ by $spread flops"
 }
 puts "chain lengths: $lengths"
-result scan_chains [expr {![llength $chain_errors]}] [expr {[llength $chain_errors] ? [join [lrange $chain_errors 0 3] "; "] : "16 chains, 0 to 14 on clk and 15 on hclk, [llength $scan_flops] flops, at most [tcl::mathfunc::max {*}$lengths] a chain"}]
+result scan_chains [expr {![llength $chain_errors]}] [expr {[llength $chain_errors] ? [join [lrange $chain_errors 0 3] "; "] : "16 chains, 0 to 14 on clk and 15 on hclk, [llength $scan_flops] flops, at most [tcl::mathfunc::max {*}$lengths] a chain, [llength $spare_flops] unused spare flops apart"}]
 
 # ROUTING LAYERS
 # Signals and clocks route on M1 to M7, as the flow's settings say; only the supply uses M8 and M9.
