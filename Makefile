@@ -305,8 +305,9 @@ floorplan_damaged = DEF=$(PLACE)/9_placed.def SCAN_DEF=$(PLACE)/6_scan.def DAMAG
 
 # SCAN SHIFT AND RESET
 # Shift through every chain of a netlist, and four-state reset on it: the placed one in CI, the routed one at
-# sign-off. Each has a bad input that must fail for the reason given: a chain cut at one scan input, and the
-# fabric reset never asserted.
+# sign-off. Each has bad inputs that must fail for the reason given: a chain cut at one scan input, a
+# functional flop left outside every chain, a functional flop named as a spare, a spare flop in a chain, and
+# the fabric reset never asserted.
 NETLIST_STAGE ?= 9_placed
 check-scan: $(PLACE)/$(NETLIST_STAGE).odb
 	@mkdir -p $(CHECKS)
@@ -314,6 +315,13 @@ check-scan: $(PLACE)/$(NETLIST_STAGE).odb
 	! python3 scripts/scan_shift_sim.py --top scan_case --out-dir $(CHECKS)/scan_cut_si tests/cases/scan_cut_si.v \
 	    > $(CHECKS)/scan_cut_si.txt 2>&1
 	grep 'scan shift: FAIL (chain 6' $(CHECKS)/scan_cut_si.txt
+	$(call scan_case_fails,scan_unchained,scan shift: FAIL (1 scan flop outside every chain))
+	$(call scan_case_fails,scan_spare_used,scan shift: FAIL (1 flop named as a spare but in use))
+	$(call scan_case_fails,scan_spare_chained,scan shift: FAIL .*chain 15 passes spare flop spare_case_flop_1)
+
+# $(call scan_case_fails,CASE,LINE): the shift check on tests/cases/CASE.v must fail with LINE.
+scan_case_fails = ! python3 scripts/scan_shift_sim.py --top scan_case --out-dir $(CHECKS)/$(1) tests/cases/$(1).v \
+    > $(CHECKS)/$(1).txt 2>&1 && grep '$(2)' $(CHECKS)/$(1).txt
 
 check-reset: $(PLACE)/$(NETLIST_STAGE).odb
 	@mkdir -p $(CHECKS)

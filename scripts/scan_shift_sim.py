@@ -30,6 +30,8 @@ INVERTER_CELL = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
 SCAN_CELL = re.compile(r"^SDF([HL])")
 FLOP_CELL = re.compile(r"^(SDF|DFF)")
+TIE_CELL = re.compile(r"^TIE(LO|HI)")
+SPARE_PREFIX = "spare_"
 
 
 class CheckError(Exception):
@@ -626,6 +628,25 @@ def trace_chains(netlist, count):
     return chains, owner
 
 
+# SPARE FLOPS
+# A flop with the spare prefix stays outside the chains until a change takes it. It counts as a spare only
+# while its QN is read by nothing and D, SI and SE sit on nets of a tie cell, so that a functional flop
+# renamed to the prefix still fails.
+def spare_uses(netlist, number):
+    uses = []
+    output = netlist.net_of(number, "QN")
+    if output is not None:
+        readers = len(netlist.loads.get(output, [])) + (output in netlist.port_roots)
+        if readers:
+            uses.append(f"QN read by {readers} {'pin' if readers == 1 else 'pins'}")
+    for pin in ("D", "SI", "SE"):
+        net = netlist.net_of(number, pin)
+        drivers = [] if net is None or net in netlist.port_roots else netlist.drivers.get(net, [])
+        if len(drivers) != 1 or not TIE_CELL.match(netlist.cells[drivers[0][0]][1]):
+            uses.append(f"{pin} not on a tie cell")
+    return uses
+
+
 def sync_first_stages(rtl_dir):
     # Register loaded from the synchronizer's input, and every instance of the synchronizer in the RTL
     source = Path(rtl_dir) / "sync_cell.sv"
@@ -793,8 +814,18 @@ def check(arguments):
                           f"expected {clock_names[chain.index]}"
         if chain.error is None and chain.length == 0:
             chain.error = "holds no scan flop"
-    scan_cells = [number for number, (_, master, _) in enumerate(netlist.cells) if SCAN_CELL.match(master)]
+    scan_cells = []
+    spare_cells = []
+    for number, (name, master, _) in enumerate(netlist.cells):
+        if SCAN_CELL.match(master):
+            (spare_cells if name.startswith(SPARE_PREFIX) else scan_cells).append(number)
     unchained = [netlist.cells[number][0] for number in scan_cells if number not in owner]
+    chained_spares = [(owner[number], netlist.cells[number][0]) for number in spare_cells if number in owner]
+    used_spares = []
+    for number in spare_cells:
+        uses = spare_uses(netlist, number)
+        if uses:
+            used_spares.append((netlist.cells[number][0], uses))
     plain_flops = [name for name, master, _ in netlist.cells if FLOP_CELL.match(master) and
                    not SCAN_CELL.match(master)]
 
@@ -875,15 +906,25 @@ def check(arguments):
     print(f"chains: {len(chains)}, traced {len(traced)}")
     if lengths:
         print(f"balance: longest {max(lengths)}, shortest {min(lengths)}, ratio {max(lengths) / min(lengths):.3f}")
-    print(f"scan flops: {len(scan_cells)}, in chains {len(owner)}; other flops: {len(plain_flops)}")
+    print(f"scan flops: {len(scan_cells)}, in chains {len(scan_cells) - len(unchained)}; "
+          f"other flops: {len(plain_flops)}")
+    print(f"spare scan flops: {len(spare_cells)} named {SPARE_PREFIX}*, {len(chained_spares) or 'none'} in a chain, "
+          f"{len(used_spares) or 'none'} in use")
     print(f"shift: {cycles} cycles at {SHIFT_PERIOD_NS:g} ns, seed {arguments.seed}")
     over = [chain.index for chain in chains if chain.length > CHAIN_LIMIT]
     if over:
         failures.append(f"chains over {CHAIN_LIMIT} flops: {over}")
         print(f"chains over {CHAIN_LIMIT} flops: {', '.join(map(str, over))}")
     if unchained:
-        failures.append(f"{len(unchained)} scan flops outside every chain")
+        failures.append(f"{len(unchained)} scan {'flop' if len(unchained) == 1 else 'flops'} outside every chain")
         print(f"scan flops outside every chain: {len(unchained)} (first {', '.join(unchained[:5])})")
+    for index, name in chained_spares:
+        failures.append(f"chain {index} passes spare flop {name}")
+        print(f"chain {index} passes spare flop {name}")
+    if used_spares:
+        failures.append(f"{len(used_spares)} {'flop' if len(used_spares) == 1 else 'flops'} named as a spare but in use")
+    for name, uses in used_spares[:5]:
+        print(f"named as a spare but in use: {name} ({', '.join(uses)})")
     if first_stage is None:
         failures.append("no synchronizer instance found in the RTL")
         print(f"synchronizer first stages: no sync_cell instance found under {arguments.rtl_dir}")
