@@ -12,7 +12,7 @@ SYNTH := $(BUILD)/synth
 PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route gds views check-views check-views-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
+.PHONY: synth floorplan place cts route gds views check-release check-release-bad check-views check-views-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
     picture mutant-proofs short-reset FORCE
 .DELETE_ON_ERROR:
 
@@ -141,7 +141,26 @@ $(VIEWS)/cli_rsrp_top.sdc: constraints/cli_rsrp_top.sdc
 
 views: $(foreach corner,ss tt ff,$(VIEWS)/cli_rsrp_$(corner).lib $(VIEWS)/cli_rsrp_$(corner).spef) \
     $(VIEWS)/cli_rsrp.lef $(VIEWS)/cli_rsrp.v $(VIEWS)/cli_rsrp.sdc $(VIEWS)/cli_rsrp_shift.sdc $(VIEWS)/cli_rsrp_top.sdc \
-    $(FINAL)/cli_rsrp.gds
+    $(VIEWS)/cli_rsrp_routed.def.gz $(FINAL)/cli_rsrp.gds
+
+# RELEASED DATABASE
+# A metal-only change starts from the routed DEF of the release build, which ships compressed with the views.
+# Routed databases stay out of the repository, so the SHA-256 of the released DEF and GDS are kept in runs/, and
+# check-release compares a build with them. Against the hashes of release 1.1 it must fail on both files.
+RELEASE_HASHES ?= runs/release_1_2.sha256
+
+$(VIEWS)/cli_rsrp_routed.def.gz: $(PLACE)/13_eco.odb
+	@mkdir -p $(VIEWS)
+	gzip -n -9 -c $(PLACE)/13_eco.def > $@
+
+check-release: $(PLACE)/13_eco.odb $(FINAL)/cli_rsrp.gds
+	cd $(BUILD) && sha256sum --strict -c $(abspath $(RELEASE_HASHES))
+
+check-release-bad: $(PLACE)/13_eco.odb $(FINAL)/cli_rsrp.gds
+	@mkdir -p $(CHECKS)
+	! (cd $(BUILD) && sha256sum --strict -c $(abspath runs/release_1_1.sha256)) > $(CHECKS)/release_bad.txt 2>&1
+	cat $(CHECKS)/release_bad.txt
+	test $$(grep -c ': FAILED$$' $(CHECKS)/release_bad.txt) -eq 2
 
 # VIEW CHECK
 # Each corner's model with the top's constraints and the abstract, read back alone, against flat timing of the
@@ -258,7 +277,7 @@ check-feed-points: $(BUILD)/feed_points.toml
 # gate, and a spare of each class within 45 um of every logic cell, and a flop of its own clock within 45 um of
 # every register. Each bad input must fail for the reason given beside it. Damaged copies of the DEF are removed
 # once they have failed.
-.PHONY: check-spares check-spares-bad spare-list check-spare-list
+.PHONY: check-spares check-spares-bad spare-list check-spare-list check-slvt
 spare_check = python3 scripts/check_spares.py --def $(1) --list $(2) $(3)
 
 check-spares: $(PLACE)/13_eco.odb scripts/check_spares.py
@@ -293,6 +312,15 @@ check-spares-bad: $(PLACE)/13_eco.odb scripts/check_spares.py scripts/spare_dama
 	@sed '/^name\t/s/\tkind\t/\ttype\t/' $(PLACE)/spares.tsv > $(CHECKS)/spares_header.tsv; \
 	    $(call spare_bad,header,$(PLACE)/13_eco.def,$(CHECKS)/spares_header.tsv,^FAIL list: .*header)
 
+# SLVT SHARE
+# Of the final DEF's logic cells, counted as the floorplan check counts them at the first placement, against
+# the 25% limit. A limit of 1% must fail.
+check-slvt: $(PLACE)/13_eco.odb scripts/slvt_share.py
+	@mkdir -p $(CHECKS)
+	python3 scripts/slvt_share.py --def $(PLACE)/13_eco.def | tee $(CHECKS)/slvt_final.txt; exit $${PIPESTATUS[0]}
+	! python3 scripts/slvt_share.py --def $(PLACE)/13_eco.def --limit 1 > $(CHECKS)/slvt_low_limit.txt
+	grep -E '^slvt share: FAIL \([0-9.]+% of logic cells, limit 1%\)' $(CHECKS)/slvt_low_limit.txt
+
 # The list is committed as doc/spare_cells.tsv, so that a change starts from the spares of the released layout.
 # make spare-list renews it, and check-spare-list fails while it differs from the build's.
 spare-list: $(PLACE)/9_placed.odb
@@ -319,6 +347,7 @@ signoff: gds route check-feed-points
 	$(MAKE) $(BUILD)/equivalence_routed/pass || status=1; \
 	$(MAKE) check-views check-views-bad || status=1; \
 	$(MAKE) -j 6 check-clock-slew check-clock-slew-bad || status=1; \
+	$(MAKE) check-spares check-spares-bad check-spare-list check-slvt || status=1; \
 	test $$status -eq 0
 
 # CHECKS
@@ -393,8 +422,9 @@ picture: $(PLACE)/13_eco.odb scripts/floorplan_cells.tcl scripts/floorplan_pictu
 	    scripts/layout_picture.tcl > $(PLACE)/picture.log 2>&1 || { tail -20 $(PLACE)/picture.log; exit 1; }
 
 # CONTINUOUS INTEGRATION
-# Through global placement, chain stitching and legalization, then the early sign-off run on the placed DEF,
-# the floorplan check, and equivalence of the placed netlist with the RTL.
+# Through global placement, chain stitching, the spare cells and legalization, then the early sign-off run on
+# the placed DEF, the floorplan check, the committed spare list against the build's, and equivalence of the
+# placed netlist with the RTL.
 $(BUILD)/equivalence/pass: $(PLACE)/9_placed.odb
 	$(call equivalence,$(BUILD)/equivalence,$(PLACE)/9_placed.v,$(SYNTH)/stages)
 	touch $@
@@ -405,7 +435,7 @@ $(BUILD)/equivalence_routed/pass: $(PLACE)/13_eco.odb
 
 ci-flow: $(PLACE)/9_placed.odb
 	$(SIGNOFF) run signoff/cli_rsrp.toml --early $(PLACE)/9_placed.def
-	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-spare-list
 	$(MAKE) $(BUILD)/equivalence/pass
 
 # The sign-off command's checks that need no layout, then the flow, then the scan and reset simulations.
