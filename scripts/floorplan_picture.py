@@ -90,7 +90,7 @@ def main():
         x1 = max(cell[2] for cell in cells) + 2.0
         y1 = max(cell[3] for cell in cells) + 2.0
         frame = [db.DPoint(x0, y0), db.DPoint(x1, y0), db.DPoint(x1, y1), db.DPoint(x0, y1), db.DPoint(x0, y0)]
-        top.shapes(layer("cluster", 5)).insert(db.DPath(frame, 0.9))
+        top.shapes(layer("cluster", 90)).insert(db.DPath(frame, 0.9))
 
     # OUTLINE, NOTCH AND SRAMS
     top.shapes(layer("die", 1)).insert(db.DPolygon([db.DPoint(x, y) for x, y in corners]))
