@@ -274,7 +274,8 @@ Scan
 
 Sixteen chains, stitched by location: chains 0 to 14 shift on ``clk`` (561 or 562 flops each) and chain 15 on
 ``hclk`` (369 flops), 8,792 scan flops in all. The chain outputs invert (ASAP7 scan flops have only QN). The 27
-flops outside the chains are the reset synchronizers and the AHB front end's flops with asynchronous reset.
+flops outside the chains are the reset synchronizers and the AHB front end's flops with asynchronous reset. The
+88 spare flops (see below) stay outside the chains while unused.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +291,56 @@ flops outside the chains are the reset synchronizers and the AHB front end's flo
      - one pair a chain, index = chain
 
 Shift runs at 100 MHz on both clocks. The chains need no lockup latch, because each has one clock.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 the block carries 858 spare cells in 22 clusters of 39, for a fix made in the metal layers
+alone. The engine specification (section Spare cells) gives their kinds and why. Each cluster has four
+``SDFHx1`` flops, eight inverters and buffers, fourteen two-input gates (``NAND2x1``, ``NOR2x1``, ``XOR2x1``,
+``XNOR2x1``), eight ``AOI22x1``, ``AO22x1`` and ``OAI22x1``, four ``TIELOx1`` and one ``TIEHIx1``, all LVT. The
+clusters sit among the units that they serve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - clusters
+     - where
+   * - ``lanes0`` to ``lanes3``
+     - among the correlator lanes, south-west of the hub
+   * - ``seq0``, ``hub0``
+     - the hub at the notch's inner corner
+   * - ``regen0`` to ``regen2``
+     - the south arm below residual set 1
+   * - ``bus0`` to ``bus2``
+     - the AHB-Lite and configuration strip along the south edge (``bus0`` has three ``hclk`` flops, ``bus1`` one)
+   * - ``peak0`` to ``peak2``, ``fifo0``, ``profile0``
+     - the west arm beside the report pins (``profile0`` has one ``hclk`` flop)
+   * - ``residual0`` to ``residual3``
+     - the pin channels of the residual SRAM pairs, two in each row
+   * - ``ingress0``
+     - the strip between residual set 0 and the tone pins
+
+``doc/spare_cells.tsv`` lists every spare with its kind, cell, lower-left corner in um, orientation, cluster,
+clock and the tie net of each input. Every logic cell has a spare of each kind within 45 um, and every register a
+spare flop of its own clock within 45 um, measured between cell centres along the axes on the final layout
+(``make check-spares``). The hand-off netlist keeps the spares, with their outputs unconnected, and their inputs
+on ``TIELOx1`` cells of their cluster (nets ``spare_<cluster>_low<n>``). The spare flops' clock pins are sinks of
+the ``clk`` and ``hclk`` trees, ahead of every clock gate, so a spare flop is clocked and timed already.
+
+A metal-only change starts from the released routed DEF, which ships compressed with the views
+(``cli_rsrp_routed.def.gz``). Its SHA-256 and the GDS's are in the README and in ``runs/``. ``make
+check-release`` compares a rebuild of the release commit with them, and a change must not start from a rebuild
+that fails it. A change:
+
+- takes spares of its clusters by name, disconnects each used input from its tie net and connects it to the
+  patch's nets, and leaves unused spares as they are
+- connects a used spare's output to the load that it drives in the fix
+- joins a used spare flop to a chain of its own clock next to the nearest stage, so that full scan holds: ``SE``
+  on the scan enable net of that stage, ``SI`` on the net that fed the next stage's ``SI``, and the next stage's
+  ``SI`` on the spare's ``QN``; the chain then inverts once more and grows by one flop
+- reroutes only the nets that it touched, and is signed off again with the spare list updated for the cells taken
 
 What was not checked
 --------------------

@@ -65,6 +65,10 @@ whose clone `make signoff` builds it as before; it was not rebuilt in this pass.
 
 ## Status
 
+Release 1.2 adds 858 spare cells in 22 clusters for metal-only changes (specification, section Spare cells;
+`doc/spare_cells.tsv`). Its record and release runs have not been made at this commit, so the figures and the
+verdict below are those of release 1.1.
+
 The design is signed off at its targets and released as 1.1: `make signoff RELEASE=1` on a clean clone of
 commit 72585f7 gave SIGNOFF PASS under the release bars, with nothing open, in both modes at SS, TT and FF, and the
 floorplan, scan shift, reset, equivalence, clock slew and view checks passed on the routed netlist and the
@@ -149,8 +153,8 @@ The test command, which continuous integration runs (`.ci/run`), is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutants and coverage checks, then the flow through global
-placement, scan stitching and legal placement, the sign-off command's early run on the placed DEF, and the
-floorplan and scan check. A constraint that matches nothing stops the stage whose log shows it, a supply pin on
+placement, scan stitching, the spare cells and legal placement, the sign-off command's early run on the placed
+DEF, the floorplan and scan check, and the committed spare list against the build's. A constraint that matches nothing stops the stage whose log shows it, a supply pin on
 no net stops the grid stage, an unconstrained endpoint fails the early run, and an illegal macro fails the
 floorplan check. Then come the equivalence proof of the placed netlist against the RTL, the scan shift
 simulation and the four-state reset check. Each of the project's own checks also runs on a bad input, where it
@@ -160,7 +164,7 @@ must fail. It takes about 12 minutes on 8 threads.
 
 rebuilds every stage from the RTL to the GDS (`build/final/cli_rsrp.gds`, from `build/place/13_eco.def`), runs
 `signoff run signoff/cli_rsrp.toml` in full, and then the floorplan, scan shift, reset and equivalence checks on
-the routed netlist, the hand-off views with their check, and `make check-clock-slew`, which reads the slew at
+the routed netlist, the hand-off views with their check, the spare check, the SLVT share, and `make check-clock-slew`, which reads the slew at
 every pin of both clock networks at SS, TT and FF in both modes against the constraints' 60 ps clock-path limit
 (with two damaged runs, `make check-clock-slew-bad`, that must fail). It fails if any part fails, and takes
 about 45 minutes on 8 threads. `RECORD=1` renews `runs/signoff.csv`. `RELEASE=1` applies the release bars, under which
@@ -180,6 +184,8 @@ that sign-off makes), `make gds`, `make feed-points` (regenerates `signoff/feed_
 | final netlist | `build/views/cli_rsrp.v` | `make views` |
 | constraints, func and shift | `build/views/cli_rsrp.sdc`, `cli_rsrp_shift.sdc` | `make views` |
 | the top's constraints for the models | `build/views/cli_rsrp_top.sdc` | `make views` |
+| routed DEF, the start of a metal-only change | `build/views/cli_rsrp_routed.def.gz` | `make views` |
+| spare cell list | `doc/spare_cells.tsv` | `make spare-list`, committed |
 | run records | `runs/` | committed |
 
 The integration notes (`doc/integration.rst`) describe how the modem places and times the copies.
@@ -195,6 +201,16 @@ derates the models' delay arcs by 5% early and late, since they carry no on-chip
 do, and bounds the resets to 1 ns at the block's pins. `make check-views` reads each model with that file and
 the abstract back alone and compares them with flat timing of the final netlist on the same SPEF and with the
 routed DEF, and `make check-views-bad` runs the same check on eight damaged copies, which must fail.
+
+`make check-spares` compares the spare cells of the final DEF with the list that the spare stage wrote at
+insertion (the same cells, places and ties, each output unread, each flop on its clock's tree) and measures the
+reach from every logic cell to the nearest spare of each kind against 45 um, and `make check-spares-bad` runs it
+on eleven bad inputs, which must fail. `make spare-list` copies the build's list to `doc/spare_cells.tsv`, and
+`make check-spare-list` (in CI) fails while they differ. `make check-slvt` gives the SLVT share of the final
+netlist. `make check-release` compares the routed DEF and the GDS of a build with the SHA-256 of a release
+(`runs/release_1_2.sha256` unless `RELEASE_HASHES` names another), and `make check-release-bad` requires the
+hashes of release 1.1 to fail. `make views` also writes the routed DEF, compressed, as
+`build/views/cli_rsrp_routed.def.gz`, from which a metal-only change starts.
 
 `make mutant-proofs` proves, one survivor at a time, that the survivors of both mutant draws change nothing at
 the ports, with the bound on the regenerated estimate, and requires each method to find its bad inputs
