@@ -7,7 +7,7 @@ buffer in the notch of the copy's L. These notes give what chip integration need
 registers are described in the interface description (CLI SRS-RSRP engine interface), and the function in the
 engine specification (CLI SRS-RSRP engine specification).
 
-Figures are from the release 1.1 sign-off run of the final layout (run ``release_1_1``), whose record run on a
+Figures are from the release 1.2 sign-off run of the final layout (run ``release_1_2``), whose record run on a
 clean clone gave the same figures, unless a line names another run. Every figure that involves the SRAMs (their
 timing, power and the IR drop) rests on the
 abstract SRAM views, which have typical timing only and no power of their own, and is an estimate.
@@ -172,14 +172,14 @@ configuration's feed points). A denser grid or a pad over the straps can only lo
      - VSS
    * - block's own drop from the landings, limit 3%
      - 2.66% (18.6 mV)
-     - 2.55% (17.9 mV)
+     - 2.60% (18.2 mV)
    * - left for the modem's grid down to the landings
      - 0.34% (2.4 mV)
-     - 0.45% (3.1 mV)
+     - 0.40% (2.8 mV)
 
 The drops of the two levels add, so the modem's grid must deliver each landing within the remainder. That is
 tight: each SRAM is counted at its Liberty's power plus the 1.5 mW budget (about 4.3 mW an SRAM), so the block's
-figure is an estimate on the high side. Power at TT on the sustained workload is 56.9 mW, 38.5 mW of it in the
+figure is an estimate on the high side. Power at TT on the sustained workload is 57.2 mW, 38.5 mW of it in the
 SRAMs (estimate).
 
 Clocks
@@ -200,21 +200,21 @@ its launch and capture clocks to that mean insertion delay.
      - FF
    * - ``clk``
      - 1017.25 ps
-     - 247.5 ps
-     - 183.4 ps
-     - 147.1 ps
+     - 244.0 ps
+     - 180.9 ps
+     - 145.4 ps
    * - ``hclk``
      - 2.5 ns
-     - 116.0 ps
-     - 85.1 ps
-     - 67.6 ps
+     - 105.1 ps
+     - 77.6 ps
+     - 62.0 ps
 
 The budgets, of the period on each side of the pin: tone stream 360 ps, report stream 510 ps, AHB-Lite 1.1 ns of
-2.5 ns, and scan 40% of the 10 ns shift period. Registers at the ports are within 16.1 ps of the mean arrival
-at SS. Clock skew inside the block is 28.3 ps. Every pin of both clock networks, buffers, clock gates and SRAM
+2.5 ns, and scan 40% of the 10 ns shift period. Registers at the ports are within 17.8 ps of the mean arrival
+at SS. Clock skew inside the block is 26.6 ps. Every pin of both clock networks, buffers, clock gates and SRAM
 and register clock pins alike, stays within the 60 ps clock-path transition limit of the constraints at SS, TT
-and FF: the worst is 49.3 ps at SS, and the worst register clock pin 32.0 ps at TT and 44.4 ps at SS (run
-``release_1_1``). The top's own tree up to the clock pins should keep to the same limit.
+and FF: the worst is 50.4 ps at SS, and the worst register clock pin 32.7 ps at TT and 44.7 ps at SS (run
+``release_1_2``). The top's own tree up to the clock pins should keep to the same limit.
 
 Resets
 ------
@@ -254,20 +254,20 @@ recovery time, tabled over the pin's input transition. At a sharp input edge it 
      - ``rst_n``, rise / fall (ps)
      - ``hresetn``, rise / fall (ps)
    * - SS
-     - 180.7 / 172.3
-     - 35.6 / 34.0
+     - 174.4 / 165.0
+     - 56.3 / 50.2
    * - TT
-     - 127.7 / 128.1
-     - 25.7 / 24.5
+     - 121.7 / 120.3
+     - 39.5 / 36.2
    * - FF
-     - 99.0 / 102.5
-     - 20.3 / 19.4
+     - 92.2 / 93.7
+     - 30.5 / 28.6
 
 ``cli_rsrp_top.sdc``, read by the top beside the models, bounds the delay to both reset pins of every copy to
 1 ns with ``set_max_delay -ignore_clock_latency``, which replaces the recovery check there, and cuts hold through
 them. At the top the bound therefore covers the top's own reset wiring plus the arc. No removal is required. The
 same file derates the models' cell delays by 5%. The view check holds every reset bound of the models, at each
-corner, to flat timing of the final netlist within 0.18 ps.
+corner, to flat timing of the final netlist within 0.08 ps.
 
 Scan
 ----
@@ -350,6 +350,6 @@ What was not checked
 - The four-copy arrangement, the track alignment of mirrored copies and the FFT buffer in the notch were not
   placed or routed at the top; the notes above are derived from the block's views.
 - The static drop assumes the landings described; the modem's own grid drop was not computed.
-- drc ran on sampled windows of the release GDS: 44 passing seeded draws cover all 258 windows of about 10 um
-  that hold part of the L (run ``drc_coverage``). The deck judges the rules that stock blocks keep; lvs
+- drc ran on sampled windows: on the release 1.1 GDS, 44 passing seeded draws covered all 258 windows of about
+  10 um that hold part of the L; on the release 1.2 GDS the draws are being run again (run ``drc_coverage``). The deck judges the rules that stock blocks keep; lvs
   ran on the whole block.

@@ -21,63 +21,71 @@ step, and their versions, is described in `tools/`.
 
 ## Targets and results
 
-This is release 1.1 of the block, its first maintenance release. The RTL, the outline and the function are those
-of release 1.0. What changed is the clock tree, the constraints that bound it and the evidence behind the GDS:
+This is release 1.2 of the block, its second maintenance release. The RTL, the outline, the pins and the
+function are those of releases 1.0 and 1.1. What changed is the layout and the evidence behind the GDS:
 
-- Both modes' constraints hold every pin of both clock networks to a 60 ps transition at every corner
-  (`set_max_transition -clock_path`), and the tree stage sizes up each buffer that drives a clock network pin
-  over 48 ps at SS. Release 1.0 had 25 pins over 60 ps at SS, up to 87.7 ps at an SRAM clock buffer and 69.0 ps
-  at a clock gate (run `clock_slew`).
-- `make check-clock-slew` reads the slew at every clock network pin at SS, TT and FF in both modes on the
-  routed parasitics, and `make signoff` fails where one is over.
-- 44 passing seeded drc draws on the release GDS cover all 258 windows of the L, up from 133 (run `drc_coverage`).
-- The three undecided mutant proofs of the second draw are proved with lemmas of the unmutated design (run
-  `mutant_proofs_third`), and the four survivors of the default draw are answered by a test and a bound (28)
-  and by proofs (17, 96, 97) (run `default_survivors`).
+- 858 spare cells in 22 clusters of 39 LVT cells (scan flops, inverters and buffers, NAND2, NOR2, XOR2, XNOR2,
+  AOI22, AO22, OAI22 and tie cells) stand among the units that late fixes touch, so that a fix can be made in the
+  metal layers alone. A flow stage of their own, after scan stitching, places them by the data flow, ties them,
+  puts the spare flops on their clock's tree and holds them with `dont_touch` (specification, section Spare
+  cells; design review S1 to S5).
+- Every logic cell has a spare of each kind within 45 um, and every register a spare flop of its own clock,
+  measured on the routed layout: worst 41.2 um (flop), 40.2 um (inverter or buffer), 37.8 um (two-input gate),
+  38.5 um (complex gate).
+- `make check-spares` holds the final layout to the list written at insertion (`doc/spare_cells.tsv`), and
+  fails on a removed spare, a read output, a changed tie and a moved spare, among eleven bad inputs. The scan,
+  floorplan and shift checks know spare flops by their prefix, unread outputs and tied inputs, and still fail on
+  a functional flop outside every chain.
+- The released routed DEF ships with the views, and `make check-release` compares a rebuild with its SHA-256
+  and the GDS's (`runs/release_1_2.sha256`).
 
-The figures come from `make signoff RELEASE=1` on a clean clone of commit 72585f7 (run `release_1_1`), which
+The figures come from `make signoff RELEASE=1` on a clean clone of commit 16d3d6b (run `release_1_2`), which
 rebuilt every stage from the RTL to the GDS, ran the whole sign-off under the release bars in both modes at SS,
 TT and FF on extracted parasitics, and then the project's own checks and the hand-off views with their check.
-The record run before it (`make signoff RECORD=1` on a clean clone of commit 3ae2593) gave the same figures and a
-GDS equal byte for byte. Every figure that involves the SRAMs rests on their abstract views (typical timing
-only, power an estimate) and is an estimate. Release 1.0 remains at commit 68b04ea (run `release_1_0`), from
-whose clone `make signoff` builds it as before; it was not rebuilt in this pass.
+The record run before it (`make signoff RECORD=1` on a clean clone of commit b6e9661, which differs only in the
+record) gave the same figures, the same routed DEF and a GDS equal byte for byte. Every figure that involves the
+SRAMs rests on their abstract views (typical timing only, power an estimate) and is an estimate. Release 1.1
+remains at commit 72585f7 (run `release_1_1`) and release 1.0 at commit 68b04ea (run `release_1_0`); from either
+clone `make signoff` builds that release as before. Neither was rebuilt in this pass.
+
+| Release | Commit | GDS SHA-256 | Routed DEF SHA-256 | Record |
+|---|---|---|---|---|
+| 1.2 | 16d3d6b | `7602b72c16acea85...` | `a2193297d772c497...` | run `release_1_2` |
+| 1.1 | 72585f7 | `e8d40ca3521d5206...` | `65ad987f85a924fa...` | run `release_1_1` |
+| 1.0 | 68b04ea | | | run `release_1_0` |
 
 | Target (requirements) | Result | Record |
 |---|---|---|
-| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met: WNS +46.0 ps at SS (TT +207.8 ps, FF +260.2 ps); scan shift at 100 MHz +712.9 ps; estimate on SRAM paths | run `release_1_1` |
-| Hold at SS and FF, 10 ps uncertainty | met: SS +20.5 ps, TT +11.3 ps, FF +6.8 ps, in both modes; estimate on SRAM paths | run `release_1_1` |
-| Clock transition at most 60 ps (constraints, every clock network pin, every corner and mode) | met: worst network pin 49.3 ps at SS, 36.9 ps at TT, 33.8 ps at FF; worst register clock pin 44.4 ps at SS and 32.0 ps at TT (sign-off) | `make check-clock-slew`, runs `release_1_1`, `clock_slew` |
-| Port registers within 30 ps of the mean clock arrival | 16.1 ps at SS | run `release_1_1` |
-| Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; sdc, constrained and exceptions pass | run `release_1_1` |
-| SLVT at most 25% of cells | 5.9% of logic cells at first placement | floorplan check |
-| Starting utilization 53%, outline fixed at RTL freeze | 53.00% of the L at the first placement of the scan netlist; outline goal 27,823 um2 (27,750 to 27,900) | floorplan check, goals, run `outline_53` |
+| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met: WNS +44.6 ps at SS (TT +226.6 ps, FF +277.4 ps); scan shift at 100 MHz +713.0 ps; estimate on SRAM paths | run `release_1_2` |
+| Hold at SS and FF, 10 ps uncertainty | met: SS +22.6 ps, TT +13.2 ps, FF +7.4 ps, in both modes; estimate on SRAM paths | run `release_1_2` |
+| Clock transition at most 60 ps (constraints, every clock network pin, every corner and mode) | met: worst network pin 50.4 ps at SS, 45.3 ps at TT, 44.2 ps at FF; worst register clock pin 44.7 ps at SS, 32.7 ps at TT (sign-off) | `make check-clock-slew`, runs `release_1_2`, `clock_slew` |
+| Port registers within 30 ps of the mean clock arrival | 17.8 ps at SS (`clk`), 12.7 ps (`hclk`) | run `release_1_2` |
+| Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; sdc, constrained and exceptions pass | run `release_1_2` |
+| SLVT at most 25% of cells | 5.6% of logic cells at first placement (3,337 of 59,280), 4.7% on the final netlist (2,951 of 62,430), spares included | floorplan check, `make check-slvt`, run `release_1_2` |
+| Starting utilization 53%, outline fixed at RTL freeze | 53.00% of the L at the first placement of the scan netlist, before the spares (54.5% with them and every placed cell); outline goal 27,823 um2 (27,750 to 27,900) | floorplan check, goals, runs `outline_53`, `release_1_2` |
 | Signals on M1 to M7, M8 and M9 for power | signals and clocks on M2 to M7; M7 also has supply straps | routing check, run `first_route` |
-| About 50,000 cells, L of 6, 8 or 12 | L = 6; 55,862 logic cells from synthesis, 60,966 placed cells after the tree and repair | runs `synthesis_lanes`, `release_1_1` |
-| Accumulator loop in one cycle | RTL assertion, holds in every bench run; at SS every path into the accumulators has +92.5 ps or more | bench, run `release_1_1` |
+| About 50,000 cells, L of 6, 8 or 12 | L = 6; 55,862 logic cells from synthesis, 62,549 placed cells after the tree and repair, 858 of them spares | runs `synthesis_lanes`, `release_1_2` |
+| Accumulator loop in one cycle | RTL assertion, holds in every bench run; at SS every path into the accumulators has +95.3 ps or more | bench, run `release_1_2` |
 | Residual read to write-back at most 8 cycles | exactly 5 cycles, RTL assertion | bench |
 | Four neighbors within 4 ((24/L + 1) 816 + 64) cycles | 16,476 cycles against 16,576 at L = 6 (margin 100) | bench run `workload` |
-| Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.55%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `release_1_1` |
-| Power (no target) | 56.9 mW at TT on the workload, 38.5 mW of it in the SRAMs; estimate | run `release_1_1` |
-| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on every draw; 44 seeded draws of 62 windows on the release GDS cover all 258 windows of the L; lvs clean | runs `release_1_1`, `drc_coverage` |
-| Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`; each model within 0.15 ps optimistic and 0.78 ps pessimistic of flat timing, reset bounds within 0.18 ps; the abstract leaves the notch free | runs `release_1_1`, `handoff_views` |
+| Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.60%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `release_1_2` |
+| Power (no target) | 57.2 mW at TT on the workload, 38.5 mW of it in the SRAMs, 0.11 mW in the spare flops; estimate | run `release_1_2` |
+| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on the release run's draw of 62 windows; the seeded draws over every window of the L are being run again on the release 1.2 GDS (release 1.1's 44 covered all 258 on its GDS); lvs clean | runs `release_1_2`, `drc_coverage` |
+| Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`, with the routed DEF; each model within 0.21 ps optimistic and 0.83 ps pessimistic of flat timing; the abstract leaves the notch free | runs `release_1_2`, `handoff_views` |
 | Bit-exact against the reference model | every report, profile word read and residual summary in the bench runs; gate-level runs of the final netlist pass | bench, gatesim |
 
 ## Status
 
-Release 1.2 adds 858 spare cells in 22 clusters for metal-only changes (specification, section Spare cells;
-`doc/spare_cells.tsv`). Its record and release runs have not been made at this commit, so the figures and the
-verdict below are those of release 1.1.
-
-The design is signed off at its targets and released as 1.1: `make signoff RELEASE=1` on a clean clone of
-commit 72585f7 gave SIGNOFF PASS under the release bars, with nothing open, in both modes at SS, TT and FF, and the
-floorplan, scan shift, reset, equivalence, clock slew and view checks passed on the routed netlist and the
-hand-off views (run `release_1_1`). `signoff/pending` is empty. The hand-off views and the commands that build
-them are listed under Building and testing, and chip integration is described in `doc/integration.rst`.
+The design is signed off at its targets and released as 1.2: `make signoff RELEASE=1` on a clean clone of
+commit 16d3d6b gave SIGNOFF PASS under the release bars, with nothing open, in both modes at SS, TT and FF, and the
+floorplan, scan shift, reset, equivalence, clock slew, spare, SLVT and view checks passed on the routed netlist
+and the hand-off views (run `release_1_2`). `signoff/pending` is empty. The hand-off views and the commands that
+build them are listed under Building and testing, and chip integration, with the use of the spare cells, is
+described in `doc/integration.rst`.
 
 Closed:
 
-- The specification, the interface description, the design review table (R1 to R26), the integration notes,
+- The specification, the interface description, the design review table (R1 to R26, S1 to S5), the integration notes,
   the reference model and the full-size RTL: six lanes and nine SRAMs.
 - A self-checking testbench, written from the specification, passes; coverage passes and runs in CI; the
   default mutant draw catches 28 of 30 and 18 of 20, and its four survivors are answered (run
@@ -92,10 +100,11 @@ Closed:
 - The flow's routed repair and reports time as sign-off does, within 0.3 ps at SS, TT and FF (run
   `flow_timer`).
 - The whole sign-off in both modes, and the project's own checks on the routed netlist.
-- DRC on every window of the L: the 44 seeds of `make drc-draws` each pass on the release GDS (SHA-256
-  `e8d40ca3...`) and together cover all 258 windows that hold part of the L; the last four seeds add the four
-  windows over two SRAMs that the draw favours least. `make drc-draws` passed end to end on the working build
-  at commit 609c4f4 (run `drc_coverage`).
+- Spare cells for metal-only changes: 858 in 22 clusters, placed by the data flow, tied, clocked and held,
+  their list committed, the reach bound met on the routed layout, and the spare check with its bad inputs
+  (run `release_1_2`).
+- Release 1.1's DRC on every window of the L: 44 seeded draws passed on the release 1.1 GDS (SHA-256
+  `e8d40ca3...`) and together covered all 258 windows (run `drc_coverage`).
 - The second mutant draw's seven survivors are each proved to change nothing at the ports: four by `pdr`, three
   by lemmas of the unmutated design and a strengthened induction (`make mutant-proofs`, runs
   `bench_mutants_coverage`, `mutant_proofs_third`).
@@ -118,7 +127,7 @@ Open:
 - The abstract's `SIZE` is the bounding box of the L, since LEF has no other outline and the kit's technology
   LEF has no OVERLAP layer, so a top's placer sees the notch as taken; the integration notes say what the top
   must do. Pin access at a top was tried on two tone pins only (run `handoff_views`).
-- The command's rtl check rests the next states of 1,482 of 8,819 registers on random simulation; the
+- The command's rtl check rests the next states of 1,485 of 8,819 registers on random simulation; the
   equivalence proofs (synthesis netlist against the routed one, and the project's own of the routed netlist
   against the RTL) are complete.
 - The command adds the budgeted 1.5 mW per SRAM to the power that each SRAM's Liberty already states (about
@@ -127,8 +136,19 @@ Open:
 - The router reports 72 markers where the tone pins touch the notch wall, since it counts the notch as wide
   metal; each is the pin's end against the notch and breaks no rule, and the sign-off routing, drc and lvs
   checks find nothing there (run `tone_pins`).
-- Setup at SS is 7.4 ps lower than in release 1.0 (+46.0 against +53.4 ps), where the new tree's lane
-  branches differ more; the branches were not balanced by hand (run `clock_slew`).
+- Setup at SS is 8.8 ps lower than in release 1.0 (+44.6 against +53.4 ps; release 1.1 had +46.0), where the
+  tree of release 1.1 on has lane branches that differ more; the branches were not balanced by hand (runs
+  `clock_slew`, `release_1_2`).
+- The released routed DEF, from which a metal-only change starts, is not committed: the requirements keep
+  routed databases out of the repository. It ships with the hand-off views, and its SHA-256 and the GDS's are
+  committed (`runs/release_1_2.sha256`) and checked by `make check-release`. A change can start from a rebuild
+  only where that check passes, so it still depends on the archived file if the tools drift.
+- The spares hold no flop with an asynchronous reset, the kind of the AHB front end's 25 flops; a fix there
+  uses a spare scan flop on the synchronized fabric reset. No metal-only change was tried on the released
+  database.
+- DRC on every window of the L is not yet shown on the release 1.2 GDS: release 1.1's 44 seeded draws covered
+  all 258 windows on its own GDS, and the draws change a little with the layout, so they are being run again
+  (run `drc_coverage`).
 
 There is one level, a flat macro, so flat timing across a hierarchy does not apply.
 
