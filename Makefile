@@ -235,14 +235,15 @@ check-clock-slew-bad: $(CLOCK_SLEW_INPUTS) tests/cases/clock_slew_weak_branch.tc
 	grep -E '^OVER SS func clk [0-9.]+ ps at u_profile_store.u_sram.u_macro/clk ' $(CHECKS)/clock_slew_weak_branch.txt
 
 # DRC DRAWS
-# The deck runs on 62 of the die's 306 windows a draw, and favours windows with more layout. These seeds are a
-# greedy cover of the windows that about 330 probed draws placed; the last four add the windows over two SRAMs
-# that few draws hold. Each draw runs on the final GDS in a folder of its own, and scripts/drc_windows.py counts
-# the windows of the L that these passing draws cover, and fails while one is left; one draw alone must fail it.
+# The deck runs on 62 of the die's 306 windows a draw, and favours windows with more layout, so the draws follow
+# the layout a little. On the release 1.2 GDS, the first 21 seeds of the release 1.1 list were drawn, and a
+# greedy cover of the windows that 86 probed draws placed gave the rest: 14 more seeds of that list and six new
+# ones (2004 and up). Each draw runs on the final GDS in a folder of its own, and scripts/drc_windows.py counts the
+# windows of the L that these passing draws cover, and fails while one is left; one draw alone must fail it.
 # Only draws made after the GDS count, so the default draw of an earlier sign-off run is left out. Not part of
 # CI: a draw takes about 10 to 15 minutes on 3 or 4 cores.
-DRC_SEEDS := 2 4 5 6 7 10 15 18 21 23 24 32 36 37 39 42 43 44 45 48 51 52 56 59 78 80 81 84 88 89 90 103 104 \
-    137 145 178 181 187 188 201 1011 1015 1019 1111
+DRC_SEEDS := 2 4 5 6 7 10 15 18 21 23 24 32 36 37 39 42 43 44 45 48 51 52 78 81 88 89 90 103 104 181 187 201 \
+    1011 1019 1111 2004 2011 2014 2024 2027 2037
 DRC_CORES ?= 4
 
 $(BUILD)/drc/seed%/pass: $(FINAL)/cli_rsrp.gds

@@ -350,6 +350,6 @@ What was not checked
 - The four-copy arrangement, the track alignment of mirrored copies and the FFT buffer in the notch were not
   placed or routed at the top; the notes above are derived from the block's views.
 - The static drop assumes the landings described; the modem's own grid drop was not computed.
-- drc ran on sampled windows: on the release 1.1 GDS, 44 passing seeded draws covered all 258 windows of about
-  10 um that hold part of the L; on the release 1.2 GDS the draws are being run again (run ``drc_coverage``). The deck judges the rules that stock blocks keep; lvs
+- drc ran on sampled windows of the release GDS: 41 passing seeded draws cover all 258 windows of about 10 um
+  that hold part of the L (run ``drc_coverage``). The deck judges the rules that stock blocks keep; lvs
   ran on the whole block.

@@ -221,13 +221,13 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 
      - 
      - one answered by a test and a bound, three proved
-   * - `drc_coverage <drc_coverage.rst>`_, release 1.1 GDS, seeded drc draws
+   * - `drc_coverage <drc_coverage.rst>`_, release 1.1 and release 1.2 GDS, seeded drc draws
      - sign-off drc
      - 
      - 
      - 
      - 
-     - 0 on 44 seeded draws; all 258 windows of the L covered
+     - 0 on 44 seeded draws (1.1) and on 41 (1.2); all 258 windows of the L covered on each GDS
      - 
    * - `release_1_1 <release_1_1.rst>`_, clean clones of commits 3ae2593 (RECORD=1) and 72585f7 (RELEASE=1)
      - release sign-off, own checks and hand-off views
@@ -237,6 +237,14 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - SIGNOFF PASS under the release bars; drc 0 on 62 windows, lvs clean
      - 53.0% at first placement
+   * - `release_1_2 <release_1_2.rst>`_, clean clones of commits b6e9661 (RECORD=1) and 16d3d6b (RELEASE=1)
+     - release sign-off with 858 spare cells, own checks, hand-off views, rebuild against the release hashes
+     - +44.6
+     - 0
+     - +7.4 (FF)
+     - 0
+     - SIGNOFF PASS under the release bars; drc 0 on 62 windows, lvs clean
+     - 53.0% at first placement, before the spares
    * - `short_reset <short_reset.rst>`_, commit 7ef0bba, make short-reset
      - compute resets of 0 to 34 edges during a measurement, RTL
      - 

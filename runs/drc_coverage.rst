@@ -15,6 +15,291 @@ the command that ``make drc-draws`` repeats for each seed of its list: the first
 scratch folders, the second round's four on 3 cores through the Makefile's own rule in the working build. The
 record run's own check stands for the default draw, which the 44 seeded draws no longer need.
 
+Release 1.2
+-----------
+
+The draw favours windows with more layout, so its choice of windows moves a little with the layout. On the
+release 1.2 GDS (SHA-256 ``7602b72c...``, the same file from the working build and the clean clones of the record
+and release runs) the same seeds drew slightly different windows: seed 4 drew two windows that it had not drawn
+on the release 1.1 GDS and lost three. Draws on the release 1.1 GDS do not count here.
+
+We probed all 44 seeds of the release 1.1 list and 42 new ones (2000 to 2041) on the new GDS in the same way as
+before, one core each. The 44 old seeds placed 256 of the 258 windows; (4, 13) came only in new seeds 2027 and
+2030, and (6, 11) only in 2011. The first 21 seeds of the old list had been drawn by then, and a greedy cover of
+the 86 probed draws gave the rest: 14 more old seeds and six new ones (2004, 2011, 2014, 2024, 2027, 2037). Nine
+old seeds add nothing on the new GDS and were dropped from ``make drc-draws``.
+
+All 41 draws passed on the release 1.2 GDS, each ``signoff run signoff/cli_rsrp.toml -j 3 --only drc --seed S``
+through the Makefile's own rule in the working build, five side by side (869 to 1,214 s each). Then
+``make drc-draws`` ran end to end: every draw was up to date, the one-draw check failed as it must (``FAIL: 197
+windows of the L are not covered`` for seed 4 alone), and the count passed:
+
+.. code-block:: text
+
+   windows drawn together: 258 of the L's 258 (100%), 306 in the bounding box; 4 clips unplaced
+   windows of the L not drawn or unplaced: 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Verdict, time on 3 cores
+     - Stock markers (not judged)
+     - Windows of the L placed
+     - New
+     - Covered so far
+   * - 2
+     - PASS, 928 s
+     - 30,604
+     - 62
+     - 62
+     - 62
+   * - 4
+     - PASS, 881 s
+     - 29,462
+     - 61
+     - 46
+     - 108
+   * - 5
+     - PASS, 1192 s
+     - 30,853
+     - 62
+     - 29
+     - 137
+   * - 6
+     - PASS, 1214 s
+     - 30,428
+     - 62
+     - 15
+     - 152
+   * - 7
+     - PASS, 870 s
+     - 29,702
+     - 62
+     - 15
+     - 167
+   * - 10
+     - PASS, 869 s
+     - 30,655
+     - 62
+     - 14
+     - 181
+   * - 15
+     - PASS, 959 s
+     - 32,581
+     - 62
+     - 9
+     - 190
+   * - 18
+     - PASS, 932 s
+     - 29,695
+     - 62
+     - 5
+     - 195
+   * - 21
+     - PASS, 991 s
+     - 30,801
+     - 61
+     - 8
+     - 203
+   * - 23
+     - PASS, 1034 s
+     - 31,091
+     - 62
+     - 5
+     - 208
+   * - 24
+     - PASS, 870 s
+     - 31,475
+     - 61
+     - 2
+     - 210
+   * - 32
+     - PASS, 884 s
+     - 31,077
+     - 62
+     - 5
+     - 215
+   * - 36
+     - PASS, 920 s
+     - 30,729
+     - 62
+     - 4
+     - 219
+   * - 37
+     - PASS, 983 s
+     - 31,330
+     - 62
+     - 3
+     - 222
+   * - 39
+     - PASS, 958 s
+     - 31,409
+     - 62
+     - 3
+     - 225
+   * - 42
+     - PASS, 949 s
+     - 30,197
+     - 62
+     - 3
+     - 228
+   * - 43
+     - PASS, 934 s
+     - 29,714
+     - 62
+     - 2
+     - 230
+   * - 44
+     - PASS, 919 s
+     - 30,622
+     - 62
+     - 1
+     - 231
+   * - 45
+     - PASS, 890 s
+     - 29,368
+     - 62
+     - 2
+     - 233
+   * - 48
+     - PASS, 902 s
+     - 29,286
+     - 62
+     - 3
+     - 236
+   * - 51
+     - PASS, 967 s
+     - 31,300
+     - 62
+     - 1
+     - 237
+   * - 52
+     - PASS, 1022 s
+     - 30,465
+     - 62
+     - 1
+     - 238
+   * - 78
+     - PASS, 1020 s
+     - 31,911
+     - 62
+     - 1
+     - 239
+   * - 81
+     - PASS, 970 s
+     - 29,759
+     - 62
+     - 1
+     - 240
+   * - 88
+     - PASS, 1022 s
+     - 31,830
+     - 61
+     - 1
+     - 241
+   * - 89
+     - PASS, 1040 s
+     - 31,303
+     - 62
+     - 1
+     - 242
+   * - 90
+     - PASS, 1064 s
+     - 30,793
+     - 62
+     - 1
+     - 243
+   * - 103
+     - PASS, 1055 s
+     - 31,075
+     - 62
+     - 1
+     - 244
+   * - 104
+     - PASS, 1057 s
+     - 29,931
+     - 62
+     - 1
+     - 245
+   * - 181
+     - PASS, 1066 s
+     - 30,625
+     - 62
+     - 1
+     - 246
+   * - 187
+     - PASS, 1047 s
+     - 29,197
+     - 62
+     - 2
+     - 248
+   * - 201
+     - PASS, 1101 s
+     - 30,701
+     - 62
+     - 1
+     - 249
+   * - 1011
+     - PASS, 1005 s
+     - 29,691
+     - 62
+     - 1
+     - 250
+   * - 1019
+     - PASS, 986 s
+     - 29,886
+     - 62
+     - 1
+     - 251
+   * - 1111
+     - PASS, 1028 s
+     - 30,035
+     - 62
+     - 1
+     - 252
+   * - 2004
+     - PASS, 1034 s
+     - 30,544
+     - 62
+     - 1
+     - 253
+   * - 2011
+     - PASS, 975 s
+     - 29,531
+     - 62
+     - 1
+     - 254
+   * - 2014
+     - PASS, 990 s
+     - 31,687
+     - 62
+     - 1
+     - 255
+   * - 2024
+     - PASS, 1012 s
+     - 31,094
+     - 62
+     - 1
+     - 256
+   * - 2027
+     - PASS, 989 s
+     - 29,650
+     - 62
+     - 1
+     - 257
+   * - 2037
+     - PASS, 1044 s
+     - 32,827
+     - 62
+     - 1
+     - 258
+
+Release 1.1
+-----------
+
+The sections below are the record of release 1.1's draws.
+
 Choosing the seeds
 ------------------
 

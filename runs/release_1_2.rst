@@ -21,6 +21,17 @@ These are ``runs/release_1_2.sha256``. The release run's ``build/views/cli_rsrp_
 ``2ea20b2c...``, 10.2 MB) is the released DEF from which a metal-only change starts. It is not committed,
 since routed databases stay out of the repository, and ships with the hand-off views.
 
+``make check-release check-release-bad`` on a further clean clone, of commit 3ad1dc5 (which adds only
+documents and these hashes to 16d3d6b), with an empty build folder, rebuilt every stage from the RTL to the GDS
+in 3 minutes 42 seconds and compared the result with the release:
+
+.. code-block:: text
+
+    place/13_eco.def: OK
+    final/cli_rsrp.gds: OK
+    place/13_eco.def: FAILED                                   (against release 1.1's hashes)
+    final/cli_rsrp.gds: FAILED
+
 The sign-off verdict under the release bars, with the record of the first run:
 
 .. code-block:: text
@@ -171,7 +182,7 @@ Against release 1.1
      - 4.7% (2,951 of 62,430, spares included)
    * - drc, lvs
      - 0 markers on every draw, 44 seeded draws covering all 258 windows; clean
-     - see the drc draws below; clean
+     - 0 markers on every draw, 41 seeded draws covering all 258 windows (run ``drc_coverage``); clean
 
 The release 1.1 figures are its release run's report and checks; the SLVT shares of release 1.1 were read
 afterwards from that run's DEFs with ``scripts/slvt_share.py``. The README of release 1.1 gave 5.9% at first

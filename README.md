@@ -70,7 +70,7 @@ clone `make signoff` builds that release as before. Neither was rebuilt in this 
 | Four neighbors within 4 ((24/L + 1) 816 + 64) cycles | 16,476 cycles against 16,576 at L = 6 (margin 100) | bench run `workload` |
 | Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.60%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `release_1_2` |
 | Power (no target) | 57.2 mW at TT on the workload, 38.5 mW of it in the SRAMs, 0.11 mW in the spare flops; estimate | run `release_1_2` |
-| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on the release run's draw of 62 windows; the seeded draws over every window of the L are being run again on the release 1.2 GDS (release 1.1's 44 covered all 258 on its GDS); lvs clean | runs `release_1_2`, `drc_coverage` |
+| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on every draw; 41 seeded draws of 62 windows on the release 1.2 GDS cover all 258 windows of the L; lvs clean | runs `release_1_2`, `drc_coverage` |
 | Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`, with the routed DEF; each model within 0.21 ps optimistic and 0.83 ps pessimistic of flat timing; the abstract leaves the notch free | runs `release_1_2`, `handoff_views` |
 | Bit-exact against the reference model | every report, profile word read and residual summary in the bench runs; gate-level runs of the final netlist pass | bench, gatesim |
 
@@ -103,8 +103,10 @@ Closed:
 - Spare cells for metal-only changes: 858 in 22 clusters, placed by the data flow, tied, clocked and held,
   their list committed, the reach bound met on the routed layout, and the spare check with its bad inputs
   (run `release_1_2`).
-- Release 1.1's DRC on every window of the L: 44 seeded draws passed on the release 1.1 GDS (SHA-256
-  `e8d40ca3...`) and together covered all 258 windows (run `drc_coverage`).
+- DRC on every window of the L: the 41 seeds of `make drc-draws` each pass on the release 1.2 GDS (SHA-256
+  `7602b72c...`) and together cover all 258 windows that hold part of the L; `make drc-draws` passed end to end
+  on the working build at that GDS. The seeds are those of release 1.1 less nine and six new ones, chosen again
+  because the draw follows the layout (run `drc_coverage`).
 - The second mutant draw's seven survivors are each proved to change nothing at the ports: four by `pdr`, three
   by lemmas of the unmutated design and a strengthened induction (`make mutant-proofs`, runs
   `bench_mutants_coverage`, `mutant_proofs_third`).
@@ -146,9 +148,6 @@ Open:
 - The spares hold no flop with an asynchronous reset, the kind of the AHB front end's 25 flops; a fix there
   uses a spare scan flop on the synchronized fabric reset. No metal-only change was tried on the released
   database.
-- DRC on every window of the L is not yet shown on the release 1.2 GDS: release 1.1's 44 seeded draws covered
-  all 258 windows on its own GDS, and the draws change a little with the layout, so they are being run again
-  (run `drc_coverage`).
 
 There is one level, a flat macro, so flat timing across a hierarchy does not apply.
 
@@ -241,7 +240,7 @@ and compares the ports afterwards with a cleanly reset block. It fails where a r
 more differs, and requires a copy of the RTL whose datapath clock gate stays shut in reset to fail. It is not
 part of CI (about 7 minutes on three cores).
 
-`make drc-draws` runs the 44 seeded drc draws of the release on the final GDS, 4 cores a draw, and counts with
+`make drc-draws` runs the 41 seeded drc draws of the release on the final GDS, 4 cores a draw, and counts with
 `scripts/drc_windows.py` the windows of the L that they cover. It fails while a window of the L is left
 uncovered, or if one draw alone covers them all, and is not part of CI (10 to 15 minutes a draw).
 
