@@ -37,3 +37,8 @@ SIM_SWEEP ?= $(POPPY) sim --threads 1 --top {top} -f {files}
 
 # $(call equivalence,FOLDER,NETLIST,STAGES): the netlist against the RTL, scan held off and its outputs left out.
 equivalence = THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) "$(SLOW_LIBS)" "$(LANES)" "$(RTL_FILES)"
+
+# $(call router_session,FOLDER,NAME,SCRIPT,VARIABLES): a router session on a script from any folder, with the
+# environment VARIABLES, logged as FOLDER/NAME.log.
+router_session = env $(4) FLOW_SCRIPT=$(3) $(PIN) $(LAYPNR) -threads $(THREADS) -exit tools/session.tcl \
+    > $(1)/$(2).log 2>&1 || { tail -30 $(1)/$(2).log; exit 1; }; tools/check_log.sh $(1)/$(2).log
