@@ -13,7 +13,7 @@ PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
 .PHONY: synth floorplan place cts route gds views check-release check-release-bad check-views check-views-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
-    picture mutant-proofs short-reset FORCE
+    picture mutant-proofs short-reset eco-rtl eco FORCE
 .DELETE_ON_ERROR:
 
 # INPUT STAMPS
@@ -331,6 +331,84 @@ spare-list: $(PLACE)/9_placed.odb
 check-spare-list: $(PLACE)/9_placed.odb
 	tail -n +2 doc/spare_cells.tsv | cmp -s - $(PLACE)/spares.tsv || \
 	    { echo "doc/spare_cells.tsv differs from the build's spare list: run make spare-list"; exit 1; }
+
+# RELEASE 1.3: METAL-ONLY CHANGE
+# The frozen RTL with eco/rtl.patch applied, in a copy of its own. The release 1.2 RTL, scripts and constraints
+# stay as they are and still build release 1.2's database.
+ECO := $(BUILD)/eco
+ECO_RTL_FILES := $(addprefix $(ECO)/,$(RTL_FILES))
+
+$(ECO)/rtl.sha: FORCE
+	$(call stamp,$(RTL_FILES) eco/rtl.patch,)
+
+$(ECO)/rtl/.patched: $(ECO)/rtl.sha
+	rm -rf $(ECO)/rtl
+	cp -r rtl $(ECO)/rtl
+	patch --quiet --directory $(ECO) -p1 < eco/rtl.patch
+	touch $@
+
+eco-rtl: $(ECO)/rtl/.patched
+
+# The patched RTL synthesized as release 1.2's was, for the equivalence proofs of the changed netlist.
+$(ECO)/synth/inputs.sha: $(ECO)/rtl/.patched FORCE
+	$(call stamp,$(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl,LANES=$(LANES))
+
+$(ECO)/synth/cli_rsrp.v: private RTL_FILES := $(ECO_RTL_FILES)
+$(ECO)/synth/cli_rsrp.v: $(ECO)/synth/inputs.sha
+	rm -rf $(ECO)/synth/stages
+	$(call synthesize,$(ECO)/synth)
+
+# THE CHANGE IN METAL
+# It starts only from a build whose routed DEF and GDS match the release 1.2 hashes. The change script takes
+# the spares, connects them and routes the changed nets with every other wire held; the splice puts those nets'
+# wiring into the released DEF, so every other line of it stays as released. The netlist and database are read
+# back from the result.
+ECO_START := $(PLACE)/13_eco.def
+ECO_HASHES := runs/release_1_2.sha256
+
+$(ECO)/start.sha: $(PLACE)/13_eco.odb $(FINAL)/cli_rsrp.gds
+	@mkdir -p $(ECO)
+	cd $(BUILD) && sha256sum --strict -c $(abspath $(ECO_HASHES))
+	cd $(BUILD) && sha256sum place/13_eco.def final/cli_rsrp.gds > $(abspath $@).new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/change.sha: $(ECO)/start.sha FORCE
+	$(call stamp,$(ECO)/start.sha eco/libraries.tcl eco/metal_change.tcl doc/spare_cells.tsv constraints/func.sdc \
+	    $(SESSION_FILES),)
+
+$(ECO)/changed_routing.def: $(ECO)/change.sha $(PLACE)/13_eco.spef
+	$(call router_session,$(ECO),metal_change,eco/metal_change.tcl,START_DEF=$(ECO_START) \
+	    START_SPEF=$(PLACE)/13_eco.spef SPARE_LIST=doc/spare_cells.tsv STAGE_DIR=$(ECO))
+
+$(ECO)/cli_rsrp_eco.def: $(ECO)/changed_routing.def eco/splice_routing.py
+	python3 eco/splice_routing.py --start $(ECO_START) --routed $< --changed $(ECO)/changed_nets.txt --out $@
+
+$(ECO)/cli_rsrp_eco.odb: $(ECO)/cli_rsrp_eco.def eco/final_database.tcl
+	$(call router_session,$(ECO),final_database,eco/final_database.tcl,ECO_DEF=$<)
+
+$(ECO)/cli_rsrp_eco.v: $(ECO)/cli_rsrp_eco.odb ;
+
+$(ECO)/cli_rsrp_eco.spef: $(ECO)/cli_rsrp_eco.odb flow/extract.tcl
+	DEF=$(ECO)/cli_rsrp_eco.def SPEF=$@ $(PIN) openroad -threads $(THREADS) -no_splash -exit flow/extract.tcl \
+	    > $(ECO)/extract.log 2>&1 || { tail -20 $(ECO)/extract.log; exit 1; }
+
+$(ECO)/cli_rsrp_eco.gds: $(ECO)/cli_rsrp_eco.odb scripts/def_to_gds.py
+	python3 scripts/def_to_gds.py $(ECO)/cli_rsrp_eco.def $@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
+
+$(ECO)/timing_route_%.txt: $(ECO)/cli_rsrp_eco.spef flow/report_route.tcl flow/clock_pins.tcl $(SESSION_FILES)
+	$(call report_layout,$(ECO),$(ECO)/cli_rsrp_eco.odb,report_route,$(shell echo $* | tr a-z A-Z))
+
+eco: $(ECO)/cli_rsrp_eco.gds $(ECO)/timing_route_ss.txt $(ECO)/timing_route_tt.txt $(ECO)/timing_route_ff.txt
+	@grep -E '^(used|scan:|port register|held the)' $(ECO)/metal_change.log
+	@grep -h -E '^(SS|TT|FF) ' $(ECO)/timing_route_ss.txt $(ECO)/timing_route_tt.txt $(ECO)/timing_route_ff.txt
+
+# The changed netlist against the patched RTL, with each used spare flop named as the register it holds.
+$(ECO)/equivalence/pass: private RTL_FILES := $(ECO_RTL_FILES)
+$(ECO)/equivalence/pass: $(ECO)/cli_rsrp_eco.v $(ECO)/synth/cli_rsrp.v eco/name_registers.py
+	python3 eco/name_registers.py --netlist $(ECO)/cli_rsrp_eco.v --used $(ECO)/used_spares.tsv \
+	    --synth $(ECO)/synth/cli_rsrp.v --out $(ECO)/cli_rsrp_eco_named.v
+	$(call equivalence,$(ECO)/equivalence,$(ECO)/cli_rsrp_eco_named.v,$(ECO)/synth/stages)
+	touch $@
 
 # SIGN-OFF
 # Every stage from the RTL to the GDS, the whole sign-off run in both modes at SS, TT and FF, then the
