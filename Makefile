@@ -122,17 +122,21 @@ gds: $(FINAL)/cli_rsrp.gds
 # and cut the abstract's obstructions back to the L and away from the pins. The top's constraints for the
 # models ship beside them.
 VIEWS := $(BUILD)/views
-VIEW_INPUTS := $(PLACE)/13_eco.odb $(PLACE)/13_eco.spef flow/setup.tcl flow/write_views.tcl constraints/func.sdc constraints/shift.sdc
+# The routed stage they come from, and that the view and clock slew checks read: release 1.2's, unless the make
+# for release 1.3 names the changed layout.
+ROUTED_STAGE := $(PLACE)/13_eco
+ROUTED_GDS := $(FINAL)/cli_rsrp.gds
+VIEW_INPUTS := $(ROUTED_STAGE).odb $(ROUTED_STAGE).spef flow/setup.tcl flow/write_views.tcl constraints/func.sdc constraints/shift.sdc
 
 $(VIEWS)/cli_rsrp_%.lib $(VIEWS)/cli_rsrp_%.spef: $(VIEW_INPUTS) scripts/model_resets.py
 	@mkdir -p $(VIEWS)
-	$(call report_layout,$(VIEWS),$(PLACE)/13_eco.odb,write_views,$(shell echo $* | tr a-z A-Z))
+	$(call report_layout,$(VIEWS),$(ROUTED_STAGE).odb,write_views,$(shell echo $* | tr a-z A-Z))
 	python3 scripts/model_resets.py $(VIEWS)/raw/cli_rsrp_$*.lib $(VIEWS)/raw/cli_rsrp_$*_resets.tsv $(VIEWS)/cli_rsrp_$*.lib
 
 $(VIEWS)/cli_rsrp.v $(VIEWS)/cli_rsrp.sdc $(VIEWS)/cli_rsrp_shift.sdc: $(VIEWS)/cli_rsrp_ss.lib ;
 
 $(VIEWS)/cli_rsrp.lef: $(VIEWS)/cli_rsrp_ss.lib scripts/abstract_outline.py
-	python3 scripts/abstract_outline.py --lef $(VIEWS)/raw/cli_rsrp.lef --def $(PLACE)/13_eco.def \
+	python3 scripts/abstract_outline.py --lef $(VIEWS)/raw/cli_rsrp.lef --def $(ROUTED_STAGE).def \
 	    --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --out $@
 
 $(VIEWS)/cli_rsrp_top.sdc: constraints/cli_rsrp_top.sdc
@@ -141,7 +145,7 @@ $(VIEWS)/cli_rsrp_top.sdc: constraints/cli_rsrp_top.sdc
 
 views: $(foreach corner,ss tt ff,$(VIEWS)/cli_rsrp_$(corner).lib $(VIEWS)/cli_rsrp_$(corner).spef) \
     $(VIEWS)/cli_rsrp.lef $(VIEWS)/cli_rsrp.v $(VIEWS)/cli_rsrp.sdc $(VIEWS)/cli_rsrp_shift.sdc $(VIEWS)/cli_rsrp_top.sdc \
-    $(VIEWS)/cli_rsrp_routed.def.gz $(FINAL)/cli_rsrp.gds
+    $(VIEWS)/cli_rsrp_routed.def.gz $(ROUTED_GDS)
 
 # RELEASED DATABASE
 # A metal-only change starts from the routed DEF of the release build, which ships compressed with the views.
@@ -149,9 +153,9 @@ views: $(foreach corner,ss tt ff,$(VIEWS)/cli_rsrp_$(corner).lib $(VIEWS)/cli_rs
 # check-release compares a build with them. Against the hashes of release 1.1 it must fail on both files.
 RELEASE_HASHES ?= runs/release_1_2.sha256
 
-$(VIEWS)/cli_rsrp_routed.def.gz: $(PLACE)/13_eco.odb
+$(VIEWS)/cli_rsrp_routed.def.gz: $(ROUTED_STAGE).odb
 	@mkdir -p $(VIEWS)
-	gzip -n -9 -c $(PLACE)/13_eco.def > $@
+	gzip -n -9 -c $(ROUTED_STAGE).def > $@
 
 check-release: $(PLACE)/13_eco.odb $(FINAL)/cli_rsrp.gds
 	cd $(BUILD) && sha256sum --strict -c $(abspath $(RELEASE_HASHES))
@@ -175,7 +179,7 @@ check-views: views $(foreach corner,ss tt ff,$(CHECKS)/views_flat_$(corner).tsv)
 	status=0; \
 	for corner in SS TT FF; do \
 	    table=$(CHECKS)/views_flat_$$(echo $$corner | tr A-Z a-z).tsv; \
-	    CORNER=$$corner VIEWS=$(VIEWS) TABLE=$$table DEF=$(PLACE)/13_eco.def CHECK_DIR=$(CHECKS) $(PIN) openroad \
+	    CORNER=$$corner VIEWS=$(VIEWS) TABLE=$$table DEF=$(ROUTED_STAGE).def CHECK_DIR=$(CHECKS) $(PIN) openroad \
 	        -threads $(THREADS) -no_splash -exit scripts/check_views.tcl > $(CHECKS)/views_$$corner.txt 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/views_$$corner.txt | sed "s/^/$$corner /"; \
 	    grep -q '^PASS model_timing' $(CHECKS)/views_$$corner.txt || status=1; \
@@ -185,7 +189,7 @@ check-views: views $(foreach corner,ss tt ff,$(CHECKS)/views_flat_$(corner).tsv)
 # $(call view_case,CASE,REASON): the SS check on the damaged copy that tests/cases/CASE.tcl makes, which must
 # fail with a line that matches REASON.
 view_case = mkdir -p $(CHECKS)/$(1); \
-	CORNER=SS VIEWS=$(VIEWS) TABLE=$(CHECKS)/views_flat_ss.tsv DEF=$(PLACE)/13_eco.def CHECK_DIR=$(CHECKS)/$(1) \
+	CORNER=SS VIEWS=$(VIEWS) TABLE=$(CHECKS)/views_flat_ss.tsv DEF=$(ROUTED_STAGE).def CHECK_DIR=$(CHECKS)/$(1) \
 	    DAMAGE=tests/cases/$(1).tcl $(PIN) openroad -threads $(THREADS) -no_splash -exit scripts/check_views.tcl \
 	    > $(CHECKS)/$(1).txt 2>&1 && { echo "$(1): the check passed"; exit 1; }; \
 	grep -E '^FAIL' $(CHECKS)/$(1).txt | sed "s/^/$(1) /"; \
@@ -207,9 +211,9 @@ check-views-bad: views $(CHECKS)/views_flat_ss.tsv
 # both clocks. Two damaged runs at SS in functional mode must fail and name the pin: a limit below the worst
 # pin, and the profile SRAM's clock buffer swapped for the smallest buffer.
 CLOCK_SLEW_RUNS := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(corner)_$(mode)))
-CLOCK_SLEW_INPUTS := $(PLACE)/13_eco.spef scripts/check_clock_slew.tcl flow/clock_pins.tcl constraints/func.sdc constraints/shift.sdc
+CLOCK_SLEW_INPUTS := $(ROUTED_STAGE).spef scripts/check_clock_slew.tcl flow/clock_pins.tcl constraints/func.sdc constraints/shift.sdc
 
-clock_slew_run = CORNER=$(1) MODE=$(2) TABLE=$(3) NETLIST=$(PLACE)/13_eco.v SPEF=$(PLACE)/13_eco.spef $(PIN) sta -no_splash -exit \
+clock_slew_run = CORNER=$(1) MODE=$(2) TABLE=$(3) NETLIST=$(ROUTED_STAGE).v SPEF=$(ROUTED_STAGE).spef $(PIN) sta -no_splash -exit \
     scripts/check_clock_slew.tcl
 
 $(CHECKS)/clock_slew_%.txt: $(CLOCK_SLEW_INPUTS)
@@ -245,19 +249,23 @@ check-clock-slew-bad: $(CLOCK_SLEW_INPUTS) tests/cases/clock_slew_weak_branch.tc
 DRC_SEEDS := 2 4 5 6 7 10 15 18 21 23 24 32 36 37 39 42 43 44 45 48 51 52 78 81 88 89 90 103 104 181 187 201 \
     1011 1019 1111 2004 2011 2014 2024 2027 2037
 DRC_CORES ?= 4
+# Release 1.2's GDS and configuration, unless the make for release 1.3 names the changed layout's.
+DRC_CONFIG := signoff/cli_rsrp.toml
+DRC_GDS := $(FINAL)/cli_rsrp.gds
+DRC_DIR := $(BUILD)/drc
 
-$(BUILD)/drc/seed%/pass: $(FINAL)/cli_rsrp.gds
-	@mkdir -p $(BUILD)/drc
-	$(SIGNOFF) run signoff/cli_rsrp.toml -j $(DRC_CORES) --only drc --seed $* --out $(BUILD)/drc/seed$* \
-	    > $(BUILD)/drc/seed$*.txt 2>&1 || { tail -20 $(BUILD)/drc/seed$*.txt; exit 1; }
-	grep -E '^PASS +drc' $(BUILD)/drc/seed$*.txt
+$(DRC_DIR)/seed%/pass: $(DRC_GDS)
+	@mkdir -p $(DRC_DIR)
+	$(SIGNOFF) run $(DRC_CONFIG) -j $(DRC_CORES) --only drc --seed $* --out $(DRC_DIR)/seed$* \
+	    > $(DRC_DIR)/seed$*.txt 2>&1 || { tail -20 $(DRC_DIR)/seed$*.txt; exit 1; }
+	grep -E '^PASS +drc' $(DRC_DIR)/seed$*.txt
 	touch $@
 
-drc-draws: $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc/seed$(seed)/pass)
-	! python3 scripts/drc_windows.py --jobs $(DRC_CORES) --require-all $(BUILD)/drc/seed4/drc > $(BUILD)/drc/windows_one_draw.txt
-	grep '^FAIL' $(BUILD)/drc/windows_one_draw.txt
-	python3 scripts/drc_windows.py --jobs $(DRC_CORES) --require-all --json $(BUILD)/drc/windows.json \
-	    $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc/seed$(seed)/drc) | tee $(BUILD)/drc/windows.txt; exit $${PIPESTATUS[0]}
+drc-draws: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/pass)
+	! python3 scripts/drc_windows.py --jobs $(DRC_CORES) --require-all $(DRC_DIR)/seed4/drc > $(DRC_DIR)/windows_one_draw.txt
+	grep '^FAIL' $(DRC_DIR)/windows_one_draw.txt
+	python3 scripts/drc_windows.py --jobs $(DRC_CORES) --require-all --json $(DRC_DIR)/windows.json \
+	    $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) | tee $(DRC_DIR)/windows.txt; exit $${PIPESTATUS[0]}
 
 # FEED POINTS
 # Where the modem's grid lands on the M9 straps, for the IR drop. The committed copy is generated from the
