@@ -1,5 +1,5 @@
-# Holds the first placement to the floorplan and scan targets. Prints tables, then one PASS or FAIL line a
-# check, and exits 1 on any FAIL.
+# Holds the first placement, or the routed layout of a metal change with USED, to the floorplan and scan
+# targets. Prints tables, then one PASS or FAIL line a check, and exits 1 on any FAIL.
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
              fakeram7_256x32.lef fakeram7_128x64.lef} {
@@ -142,7 +142,8 @@ result slvt_share [expr {$slvt_share <= 0.25}] \
 
 # REGION DENSITY
 # Cell area over the free row area of each region of the floorplan, by cell centres. The regions are those
-# that fence the units during global placement.
+# that fence the units during global placement. Filler and decap cells are left out, since a routed layout
+# fills every row with them.
 source flow/region_boxes.tcl
 
 proc region_of {x y} {
@@ -162,6 +163,9 @@ set registers [dict create]
 foreach inst $cells {
     lassign [box $inst] cx0 cy0 cx1 cy1
     set where [region_of [expr {($cx0 + $cx1) / 2}] [expr {($cy0 + $cy1) / 2}]]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
     dict set used $where [expr {([dict exists $used $where] ? [dict get $used $where] : 0) + ($cx1 - $cx0) * ($cy1 - $cy0)}]
     set master [$inst getMaster]
     if {([$master isSequential] || [string match ICG* [$master getName]]) && [regexp {^(u_[a-z_]+)} [$inst getName] -> unit]} {
@@ -447,11 +451,46 @@ proc spare_uses {inst} {
     return $uses
 }
 
+# SPARES TAKEN BY A CHANGE
+# USED names the list that a metal change writes. A spare on it is a functional cell: its flops are scan flops
+# like any other, and each listed spare must be connected and stand where the spare list places it.
+set used_list [dict create]
+set used_errors {}
+if {[info exists ::env(USED)]} {
+    if {[catch {open $::env(USED)} channel]} {
+        lappend used_errors "cannot read $::env(USED)"
+    } else {
+        set header ""
+        while {[gets $channel line] >= 0} {
+            if {[string match #* $line] || [string trim $line] eq ""} {
+                continue
+            }
+            set fields [split $line \t]
+            if {$header eq ""} {
+                set header $line
+                if {$fields ne {name cell cluster function chain follows}} {
+                    lappend used_errors "header '$line' is not name, cell, cluster, function, chain, follows"
+                    break
+                }
+            } elseif {[llength $fields] != 6 || [dict exists $used_list [lindex $fields 0]]} {
+                lappend used_errors "unreadable or repeated row '$line'"
+            } else {
+                lassign $fields name cell cluster function chain follows
+                dict set used_list $name [list $cell $chain $follows]
+            }
+        }
+        close $channel
+        if {![dict size $used_list] && ![llength $used_errors]} {
+            lappend used_errors "$::env(USED) lists no spares"
+        }
+    }
+}
+
 set scan_flops {}
 set spare_flops {}
 foreach inst $cells {
     if {[string match SDF* [[$inst getMaster] getName]]} {
-        if {[string match $spare_prefix* [$inst getName]]} {
+        if {[string match $spare_prefix* [$inst getName]] && ![dict exists $used_list [$inst getName]]} {
             lappend spare_flops $inst
         } else {
             lappend scan_flops $inst
@@ -459,6 +498,7 @@ foreach inst $cells {
     }
 }
 set seen [dict create]
+set ahead [dict create]
 set chain_errors {}
 set lengths {}
 for {set index 0} {$index < 16} {incr index} {
@@ -466,6 +506,7 @@ for {set index 0} {$index < 16} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set length 0
     set reached ""
+    set previous ""
     while {$net ne "NULL"} {
         set loads [chain_loads $net]
         set flops [lsearch -all -inline -index 0 $loads inst]
@@ -480,6 +521,8 @@ for {set index 0} {$index < 16} {incr index} {
             break
         }
         dict set seen $flop $index
+        dict set ahead $flop $previous
+        set previous [string map {\\ ""} [$flop getName]]
         if {$flop in $spare_flops} {
             lappend chain_errors "chain $index passes spare flop [$flop getName]"
         }
@@ -517,9 +560,10 @@ lappend chain_errors {*}[lrange $used_spares 0 2]
 if {[llength $used_spares] > 3} {
     lappend chain_errors "[llength $used_spares] flops named as spares are in use"
 }
-puts [format "spare flops: %d named %s*, %s on a chain, %s in use" [llength $spare_flops] $spare_prefix \
+puts [format "spare flops: %d named %s*, %s on a chain, %s in use%s" [llength $spare_flops] $spare_prefix \
           [expr {[llength $chained_spares] ? [llength $chained_spares] : "none"}] \
-          [expr {[llength $used_spares] ? [llength $used_spares] : "none"}]]
+          [expr {[llength $used_spares] ? [llength $used_spares] : "none"}] \
+          [expr {[info exists ::env(USED)] ? ", apart from the [dict size $used_list] spares of the used list" : ""}]]
 set clk_lengths [lrange $lengths 0 14]
 set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
 if {$spread > 1} {
@@ -528,23 +572,109 @@ if {$spread > 1} {
 puts "chain lengths: $lengths"
 result scan_chains [expr {![llength $chain_errors]}] [expr {[llength $chain_errors] ? [join [lrange $chain_errors 0 3] "; "] : "16 chains, 0 to 14 on clk and 15 on hclk, [llength $scan_flops] flops, at most [tcl::mathfunc::max {*}$lengths] a chain, [llength $spare_flops] unused spare flops apart"}]
 
+# USED SPARES
+# Each listed spare against the layout: the cell and place of the spare list, a flop on the chain and behind
+# the flop that the used list gives, with D off its tie cell, and any other cell with its output read.
+proc output_loads {inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+    }
+    return $loads
+}
+
+if {[info exists ::env(USED)]} {
+    set placed [dict create]
+    set spare_list [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : "doc/spare_cells.tsv"}]
+    if {[catch {open $spare_list} channel]} {
+        lappend used_errors "cannot read $spare_list"
+    } else {
+        while {[gets $channel line] >= 0} {
+            lassign [split $line \t] name kind cell x y orient
+            if {[dict exists $used_list $name]} {
+                dict set placed $name [list $cell $x $y $orient]
+            }
+        }
+        close $channel
+    }
+    set flop_chains {}
+    set read_cells 0
+    dict for {name entry} $used_list {
+        lassign $entry cell chain follows
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend used_errors "$name is not in the layout"
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![dict exists $placed $name]} {
+            lappend used_errors "$name is not in $spare_list"
+        } else {
+            lassign [dict get $placed $name] listed_cell x y orient
+            lassign [$inst getLocation] location_x location_y
+            if {$master ne $cell || $master ne $listed_cell} {
+                lappend used_errors "$name is a $master, listed $cell"
+            }
+            if {![near [microns $location_x] $x 0.0005] || ![near [microns $location_y] $y 0.0005]
+                || [$inst getOrient] ne $orient} {
+                lappend used_errors [format "%s at (%.3f, %.3f) %s, listed (%s, %s) %s" $name [microns $location_x] \
+                                         [microns $location_y] [$inst getOrient] $x $y $orient]
+            }
+        }
+        if {[string match SDF* $master]} {
+            if {![dict exists $seen $inst]} {
+                lappend used_errors "$name is on no chain"
+                continue
+            }
+            if {[dict get $seen $inst] ne $chain} {
+                lappend used_errors "$name is in chain [dict get $seen $inst], listed $chain"
+            } elseif {[dict get $ahead $inst] ne $follows} {
+                lappend used_errors "$name follows '[dict get $ahead $inst]', listed $follows"
+            }
+            if {[tie_net [[$inst findITerm D] getNet]]} {
+                lappend used_errors "$name D is on a tie cell"
+            }
+            lappend flop_chains [dict get $seen $inst]
+        } elseif {![output_loads $inst]} {
+            lappend used_errors "$name output drives nothing"
+        } else {
+            incr read_cells
+        }
+    }
+    result used_spares [expr {![llength $used_errors]}] [expr {[llength $used_errors] ? \
+        "[llength $used_errors] problem[expr {[llength $used_errors] > 1 ? "s" : ""}]: [join [lrange $used_errors 0 3] {; }]" : \
+        "[dict size $used_list] listed spares in place as the spare list has them, [llength $flop_chains] flops on chains [join [lsort -integer $flop_chains] {, }] behind their listed flops, $read_cells other cells with read outputs"}]
+}
+
 # ROUTING LAYERS
 # Signals and clocks route on M1 to M7, as the flow's settings say; only the supply uses M8 and M9.
 set setting [exec grep -h set_routing_layers {*}[glob flow/*.tcl]]
 set layers_ok [regexp -- {-signal M[12]-M7} $setting]
 set high {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[regexp {M[89]|Pad} [[$shape getTechLayer] getName]]} {
-                lappend high [$net getName]
-                break
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set layers {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        lappend layers [[$path cget -layer] getName]
+        while {[$paths getNextShape $piece]} {
+            lappend layers [[$piece cget -layer] getName]
         }
+    }
+    if {[regexp {M[89]|Pad} $layers]} {
+        lappend high [$net getName]
     }
 }
 result routing_layers [expr {$layers_ok && ![llength $high]}] "flow setting '[string trim $setting]', [llength $high] signal nets above M7"

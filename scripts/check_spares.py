@@ -10,6 +10,7 @@ LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "
         "fakeram7_128x64.lef"]
 
 HEADER = ["name", "kind", "cell", "x", "y", "orient", "cluster", "clock", "inputs"]
+USED_HEADER = ["name", "cell", "cluster", "function", "chain", "follows"]
 KIND_MASTERS = {
     "flop_clk": "SDFH", "flop_hclk": "SDFH", "inv": "INV", "buf": "BUF", "nand2": "NAND2", "nor2": "NOR2",
     "aoi22": "AOI22", "ao22": "AO22", "oai22": "OAI22", "xor2": "XOR2", "xnor2": "XNOR2",
@@ -22,6 +23,8 @@ REACH_CLASSES = {
     "complex": ("aoi22", "ao22", "oai22"),
 }
 CLOCKS = ("clk", "hclk")
+CHAIN_CLOCKS = ["clk"] * 15 + ["hclk"]
+SCAN_ENABLE = "scan_en"
 ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_CELL = re.compile(r"^(BUF|INV|HB|CKINV)")
@@ -96,6 +99,62 @@ def read_list(path):
     if problems:
         raise CheckError(f"{path}: {len(problems)} bad rows, " + "; ".join(problems[:SHOWN]))
     return spares
+
+
+class Used:
+    def __init__(self, fields, line_number):
+        self.name, self.master, self.cluster, self.function, chain, self.follows = fields
+        self.line = line_number
+        self.chain = None if chain == "-" else int(chain)
+
+
+def read_used(path, spares):
+    try:
+        with open(path) as table:
+            lines = table.read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+
+    rows = [(number, line) for number, line in enumerate(lines, 1) if line.strip() and not line.startswith("#")]
+    if not rows:
+        raise CheckError(f"{path} has no header and no spares")
+    number, header = rows[0]
+    if header.split("\t") != USED_HEADER:
+        raise CheckError(f"{path} line {number}: header '{header}' is not '{chr(9).join(USED_HEADER)}'")
+    if len(rows) == 1:
+        raise CheckError(f"{path} lists no spares")
+
+    used = {}
+    problems = []
+    for number, line in rows[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(USED_HEADER):
+            raise CheckError(f"{path} line {number}: {len(fields)} fields, not {len(USED_HEADER)}")
+        try:
+            entry = Used(fields, number)
+        except ValueError:
+            raise CheckError(f"{path} line {number}: chain '{fields[4]}' is not a number")
+        if entry.name in used:
+            raise CheckError(f"{path} line {number}: {entry.name} listed twice")
+        used[entry.name] = entry
+        where = f"line {number} ({entry.name})"
+        spare = spares.get(entry.name)
+        if spare is None:
+            problems.append(f"{where}: not in the spare list")
+            continue
+        if (entry.master, entry.cluster) != (spare.master, spare.cluster):
+            problems.append(f"{where}: {entry.master} in {entry.cluster}, the spare list has {spare.master} in "
+                            f"{spare.cluster}")
+        flop = spare.kind.startswith("flop_")
+        if flop and (entry.chain is None or entry.follows == "-"):
+            problems.append(f"{where}: a flop with no chain or no flop ahead")
+        elif not flop and (entry.chain is not None or entry.follows != "-"):
+            problems.append(f"{where}: a {spare.kind} with a chain")
+        elif flop and not 0 <= entry.chain < len(CHAIN_CLOCKS):
+            problems.append(f"{where}: chain {entry.chain}")
+    if problems:
+        raise CheckError(f"{path}: {len(problems)} bad rows, " + "; ".join(problems[:SHOWN]))
+    return used
 
 
 # CELL LIBRARY
@@ -443,10 +502,11 @@ def check_cells(spares, layout, results):
     report("cells", problems, detail, results)
 
 
-def check_ties(spares, layout, masters, results):
+def check_ties(spares, used, layout, masters, results):
     problems = []
     checked_nets = {}
     inputs_checked = 0
+    inputs_taken = 0
     for spare in spares.values():
         if spare.name not in layout.components or spare.master not in masters:
             continue
@@ -455,8 +515,11 @@ def check_ties(spares, layout, masters, results):
             problems.append(f"{spare.name} lists inputs {','.join(sorted(spare.inputs)) or '-'}, "
                             f"its cell has {','.join(sorted(signal_inputs)) or '-'}")
         for pin, listed in sorted(spare.inputs.items()):
-            inputs_checked += 1
             net = layout.net_of.get((spare.name, pin))
+            if spare.name in used and (net is None or net.name != listed):
+                inputs_taken += 1
+                continue
+            inputs_checked += 1
             if net is None:
                 problems.append(f"{spare.name} {pin} is on no net, listed {listed}")
             elif net.name != listed:
@@ -497,14 +560,16 @@ def check_ties(spares, layout, masters, results):
 
     detail = f"{inputs_checked} spare inputs on their listed tie nets, {len(checked_nets)} tie nets each driven " \
              f"by a tie cell of its own cluster and holding only its own cluster's spare inputs"
+    if used:
+        detail += f", and {inputs_taken} inputs of used spares off them"
     report("ties", problems, detail, results)
 
 
-def check_outputs(spares, layout, masters, results):
+def check_outputs(spares, used, layout, masters, results):
     problems = []
     outputs = 0
     for spare in spares.values():
-        if spare.name not in layout.components or spare.master not in masters:
+        if spare.name not in layout.components or spare.master not in masters or spare.name in used:
             continue
         for pin in masters[spare.master].pins_of("OUTPUT"):
             if spare.kind == "tielo":
@@ -518,7 +583,8 @@ def check_outputs(spares, layout, masters, results):
             if others:
                 problems.append(f"{spare.name} {pin} is on net {net.name} with {len(others)} more "
                                 f"({', '.join(others[:3])})")
-    report("outputs", problems, f"{outputs} spare outputs unread", results)
+    detail = f"{outputs} spare outputs unread" + (f", {len(used)} used spares left out" if used else "")
+    report("outputs", problems, detail, results)
 
 
 def check_flop_clocks(spares, layout, masters, results):
@@ -543,13 +609,141 @@ def check_flop_clocks(spares, layout, masters, results):
     report("flop_clocks", problems, detail, results)
 
 
-def check_reach(spares, layout, masters, bound, results):
+def scan_predecessor(net, layout, masters):
+    """The scan flop or port that drives a scan input's net through buffers and inverters."""
+    for _ in range(64):
+        drivers = driver_of(net, layout, masters)
+        if len(drivers) != 1:
+            return None, f"{len(drivers)} drivers on net {net.name}"
+        driver = drivers[0]
+        if isinstance(driver, str):
+            return driver, ""
+        owner, pin = driver
+        master = masters[layout.components[owner].master]
+        if "SI" in master.pins:
+            return owner, ""
+        if not CLOCK_CELL.match(master.name):
+            return None, f"{owner} ({master.name}) drives the scan path"
+        inputs = master.pins_of("INPUT", ("SIGNAL", "CLOCK"))
+        net = layout.net_of.get((owner, inputs[0])) if len(inputs) == 1 else None
+        if net is None:
+            return None, f"{owner} ({master.name}) has no single input net"
+    return None, "no scan flop or port reached"
+
+
+def scan_successors(net, layout, masters):
+    """Scan inputs and ports reached from a flop's output through buffers and inverters."""
+    found = []
+    nets = [net]
+    seen = {net.name}
+    while nets:
+        following = []
+        for current in nets:
+            found += [f"port {port}" for port in current.ports]
+            for owner, pin in current.pins:
+                master = masters[layout.components[owner].master]
+                if master.pins.get(pin, ("", ""))[0] != "INPUT":
+                    continue
+                if pin == "SI":
+                    found.append(owner)
+                elif CLOCK_CELL.match(master.name):
+                    for output in master.pins_of("OUTPUT"):
+                        after = layout.net_of.get((owner, output))
+                        if after is not None and after.name not in seen:
+                            seen.add(after.name)
+                            following.append(after)
+        nets = following
+    return found
+
+
+def chain_of(name, layout, masters):
+    """Chain number of a scan flop, found by walking back to scan_in, and the flop ahead of it."""
+    ahead = None
+    current = name
+    seen = set()
+    while current not in seen and len(seen) < 5000:
+        seen.add(current)
+        net = layout.net_of.get((current, "SI"))
+        if net is None:
+            return None, ahead, f"{current} SI is on no net"
+        owner, reason = scan_predecessor(net, layout, masters)
+        if owner is None:
+            return None, ahead, reason
+        if ahead is None:
+            ahead = owner
+        match = re.fullmatch(r"scan_in\[(\d+)\]", owner)
+        if match:
+            return int(match[1]), ahead, ""
+        if owner in layout.ports:
+            return None, ahead, f"port {owner} drives the scan path"
+        current = owner
+    return None, ahead, f"no scan_in port behind {name}"
+
+
+def check_used(spares, used, layout, masters, results):
+    problems = []
+    flops = []
+    for entry in used.values():
+        spare = spares[entry.name]
+        if entry.name not in layout.components or spare.master not in masters:
+            continue
+        master = masters[spare.master]
+        readers = 0
+        for pin in master.pins_of("OUTPUT"):
+            net = layout.net_of.get((spare.name, pin))
+            if net is not None:
+                readers += len(net.pins) - 1 + len(net.ports)
+        tied = [pin for pin, listed in sorted(spare.inputs.items())
+                if getattr(layout.net_of.get((spare.name, pin)), "name", None) == listed]
+        all_tied = bool(spare.inputs) and len(tied) == len(spare.inputs)
+        if not readers and (all_tied or not spare.inputs):
+            problems.append(f"{spare.name} is listed as used but not connected")
+            continue
+        if not readers:
+            problems.append(f"{spare.name} is listed as used, its output is unread")
+        if all_tied:
+            problems.append(f"{spare.name} is listed as used, every input is on its tie net")
+        if not spare.kind.startswith("flop_"):
+            continue
+
+        if tied:
+            problems.append(f"{spare.name} {','.join(tied)} still on the tie net")
+        chain, ahead, reason = chain_of(spare.name, layout, masters)
+        ahead = ahead.replace("\\", "") if ahead else ahead
+        if chain is None:
+            problems.append(f"{spare.name} is on no chain ({reason})")
+            continue
+        if chain != entry.chain:
+            problems.append(f"{spare.name} is in chain {chain}, listed {entry.chain}")
+        elif ahead != entry.follows:
+            problems.append(f"{spare.name} follows {ahead}, listed {entry.follows}")
+        if CHAIN_CLOCKS[chain] != spare.clock:
+            problems.append(f"{spare.name} on {spare.clock} is in chain {chain} of {CHAIN_CLOCKS[chain]}")
+        output = layout.net_of.get((spare.name, "QN"))
+        following = scan_successors(output, layout, masters) if output else []
+        if len(following) != 1:
+            problems.append(f"{spare.name} QN reaches {len(following)} scan inputs and ports, not one")
+        enable = layout.net_of.get((spare.name, "SE"))
+        port = trace_clock(enable, layout, masters, through_gates=False)[0] if enable else None
+        if port != SCAN_ENABLE:
+            problems.append(f"{spare.name} SE is not on {SCAN_ENABLE}")
+        flops.append(chain)
+
+    detail = f"{len(used)} used spares connected, their outputs read, {len(flops)} flops in chains " \
+             f"{', '.join(map(str, sorted(flops)))} of their own clocks behind their listed flops"
+    report("used", problems, detail, results)
+
+
+# The bound holds for the spares as inserted, used ones among them. After a change, the used spares are logic
+# cells like any other, and the reach over the unused ones, which are what a later change can use, is reported
+# as the reach left without a verdict.
+def check_reach(spares, used, layout, masters, bound, results, judge=True):
     units = layout.units
     spare_points = {name: defaultdict(list) for name in REACH_CLASSES}
     clock_points = {clock: defaultdict(list) for clock in CLOCKS}
     for spare in spares.values():
         component = layout.components.get(spare.name)
-        if component is None or component.x is None or spare.master not in masters:
+        if component is None or component.x is None or spare.master not in masters or spare.name in used:
             continue
         x, y = centre(component, masters[spare.master], units)
         for name, kinds in REACH_CLASSES.items():
@@ -563,7 +757,7 @@ def check_reach(spares, layout, masters, bound, results):
     untraced = 0
     port_of_net = {}
     for component in layout.components.values():
-        if component.name in spares or component.name.startswith("spare_"):
+        if (component.name in spares or component.name.startswith("spare_")) and component.name not in used:
             continue
         master = masters.get(component.master)
         if master is None or master.block or NOT_LOGIC.match(component.master):
@@ -587,6 +781,8 @@ def check_reach(spares, layout, masters, bound, results):
         else:
             untraced += 1
 
+    worst_of = {}
+
     def reach(name, targets, points_by_cluster, what):
         if not points_by_cluster:
             report(name, [f"no spare for {len(targets)} {what}"], "", results)
@@ -601,9 +797,12 @@ def check_reach(spares, layout, masters, bound, results):
             if distance > worst[0]:
                 worst = (distance, (x, y, cell), spare)
         distance, (x, y, cell), spare = worst
+        worst_of[name] = distance
         detail = f"worst {distance:.2f} um from {cell} at ({x:.3f}, {y:.3f}) to {spare}, " \
                  f"{over} of {len(targets)} {what} over {bound:g} um"
-        if over:
+        if not judge:
+            print(f"NOTE {name} left: {detail}")
+        elif over:
             print(f"FAIL {name}: {detail}")
         else:
             print(f"PASS {name}: {detail}")
@@ -621,6 +820,13 @@ def check_reach(spares, layout, masters, bound, results):
         reach(f"reach_{clock}_registers", registers[clock], clock_points[clock], f"{clock} registers")
     if untraced:
         print(f"NOTE reach: {untraced} registers trace to neither clock and are left out")
+    if used:
+        names = [f"reach_{kind}" for kind in REACH_CLASSES] + [f"reach_{clock}_registers" for clock in CLOCKS]
+        figures = ", ".join(f"{name[6:].replace('_', ' ')} " + (f"{worst_of[name]:.2f} um" if name in worst_of else "none")
+                            for name in names)
+        over = [name[6:].replace("_", " ") for name in names if not results.get(name)]
+        verdict = f"{', '.join(over)} over {bound:g} um" if over else f"all within {bound:g} um"
+        print(f"reach left: {len(spares) - len(used)} unused spares, worst {figures}; {verdict}")
 
 
 # MAIN
@@ -628,6 +834,7 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cells of the final layout against the list written at insertion.")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--list", dest="list_file", required=True, help="spares.tsv written by flow/spares.tcl")
+    parser.add_argument("--used", dest="used_file", help="spares taken by a metal change (doc/spare_cells_used.tsv)")
     parser.add_argument("--bound-um", type=float, default=45.0, help="largest distance from a cell to a spare of each class")
     parser.add_argument("--lef", action="append", help="LEF file (default: the kit's cell and SRAM LEFs)")
     args = parser.parse_args()
@@ -637,6 +844,13 @@ def main():
         spares = read_list(args.list_file)
         clusters = len({spare.cluster for spare in spares.values()})
         print(f"PASS list: {len(spares)} spares in {clusters} clusters")
+        used = {}
+        if args.used_file:
+            stage = "used_list"
+            used = read_used(args.used_file, spares)
+            kinds = Counter(spares[name].kind for name in used)
+            print(f"PASS used_list: {len(used)} spares used (" +
+                  ", ".join(f"{kind} {kinds[kind]}" for kind in KIND_MASTERS if kinds[kind]) + ")")
         stage = "lef"
         masters = read_lefs(args.lef or [os.path.join(LEF_DIR, name) for name in LEFS])
         stage = "def"
@@ -653,10 +867,14 @@ def main():
     results = {}
 
     check_cells(spares, layout, results)
-    check_ties(spares, layout, masters, results)
-    check_outputs(spares, layout, masters, results)
+    check_ties(spares, used, layout, masters, results)
+    check_outputs(spares, used, layout, masters, results)
     check_flop_clocks(spares, layout, masters, results)
-    check_reach(spares, layout, masters, args.bound_um, results)
+    if used:
+        check_used(spares, used, layout, masters, results)
+    check_reach(spares, set(), layout, masters, args.bound_um, results)
+    if used:
+        check_reach(spares, used, layout, masters, args.bound_um, {}, judge=False)
 
     failed = [name for name, passed in results.items() if not passed]
     if failed:

@@ -32,6 +32,7 @@ SCAN_CELL = re.compile(r"^SDF([HL])")
 FLOP_CELL = re.compile(r"^(SDF|DFF)")
 TIE_CELL = re.compile(r"^TIE(LO|HI)")
 SPARE_PREFIX = "spare_"
+USED_HEADER = ["name", "cell", "cluster", "function", "chain", "follows"]
 
 
 class CheckError(Exception):
@@ -632,6 +633,12 @@ def trace_chains(netlist, count):
 # A flop with the spare prefix stays outside the chains until a change takes it. It counts as a spare only
 # while its QN is read by nothing and D, SI and SE sit on nets of a tie cell, so that a functional flop
 # renamed to the prefix still fails.
+def on_tie_cell(netlist, number, pin):
+    net = netlist.net_of(number, pin)
+    drivers = [] if net is None or net in netlist.port_roots else netlist.drivers.get(net, [])
+    return len(drivers) == 1 and TIE_CELL.match(netlist.cells[drivers[0][0]][1]) is not None
+
+
 def spare_uses(netlist, number):
     uses = []
     output = netlist.net_of(number, "QN")
@@ -640,11 +647,68 @@ def spare_uses(netlist, number):
         if readers:
             uses.append(f"QN read by {readers} {'pin' if readers == 1 else 'pins'}")
     for pin in ("D", "SI", "SE"):
-        net = netlist.net_of(number, pin)
-        drivers = [] if net is None or net in netlist.port_roots else netlist.drivers.get(net, [])
-        if len(drivers) != 1 or not TIE_CELL.match(netlist.cells[drivers[0][0]][1]):
+        if not on_tie_cell(netlist, number, pin):
             uses.append(f"{pin} not on a tie cell")
     return uses
+
+
+# USED SPARES
+# The list that a metal change writes of the spares it took. A listed spare is a functional cell: a flop joins
+# the chains like any scan flop, and every listed spare must be connected.
+def read_used(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read used list {path}: {error.strerror}")
+    rows = [line.split("\t") for line in lines if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != USED_HEADER:
+        raise CheckError(f"used list {path} has no header '{chr(9).join(USED_HEADER)}'")
+    used = {}
+    for fields in rows[1:]:
+        if len(fields) != len(USED_HEADER) or fields[0] in used:
+            raise CheckError(f"used list {path}: unreadable or repeated row '{chr(9).join(fields)}'")
+        name, cell, _, function, chain, follows = fields
+        used[name] = (cell, None if chain == "-" else chain, follows, function)
+    if not used:
+        raise CheckError(f"used list {path} lists no spares")
+    return used
+
+
+def used_problems(netlist, used, chains, owner):
+    numbers = {netlist.cells[number][0]: number for number in range(len(netlist.cells))}
+    ahead = {}
+    for chain in chains:
+        previous = f"scan_in[{chain.index}]"
+        for number, _, _ in chain.stages:
+            ahead[number] = previous
+            previous = netlist.cells[number][0]
+    problems = []
+    for name, (cell, chain, follows, _) in used.items():
+        number = numbers.get(name)
+        if number is None:
+            problems.append(f"{name} is not in the netlist")
+            continue
+        master = netlist.cells[number][1]
+        if master != cell:
+            problems.append(f"{name} is a {master}, listed {cell}")
+        if SCAN_CELL.match(master):
+            if number not in owner:
+                problems.append(f"{name} is on no chain")
+            elif str(owner[number]) != chain:
+                problems.append(f"{name} is in chain {owner[number]}, listed {chain}")
+            elif ahead.get(number) != follows:
+                problems.append(f"{name} follows {ahead.get(number)}, listed {follows}")
+            if on_tie_cell(netlist, number, "D"):
+                problems.append(f"{name} D is on a tie cell")
+            continue
+        outputs = [pin for pin in netlist.cells[number][2] if netlist.library.direction(master, pin) == "output"]
+        read = False
+        for pin in outputs:
+            net = netlist.net_of(number, pin)
+            read = read or (net is not None and (bool(netlist.loads.get(net)) or net in netlist.port_roots))
+        if not read:
+            problems.append(f"{name} output is unread")
+    return problems
 
 
 def sync_first_stages(rtl_dir):
@@ -781,6 +845,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--sim", help="simulator command template, else $SIM_GATE, else SIM_GATE in tools/tools.mk")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--used", help="spares taken by a metal change (doc/spare_cells_used.tsv)")
     parser.add_argument("--trace-only", action="store_true", help="trace and report, simulate nothing (fails)")
     arguments = parser.parse_args()
 
@@ -794,6 +859,7 @@ def main():
 def check(arguments):
     out_dir = Path(arguments.out_dir).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
+    used = read_used(arguments.used) if arguments.used else {}
     library = load_library()
     netlist = Netlist(arguments.netlist, arguments.top, library)
     failures = []
@@ -818,7 +884,7 @@ def check(arguments):
     spare_cells = []
     for number, (name, master, _) in enumerate(netlist.cells):
         if SCAN_CELL.match(master):
-            (spare_cells if name.startswith(SPARE_PREFIX) else scan_cells).append(number)
+            (spare_cells if name.startswith(SPARE_PREFIX) and name not in used else scan_cells).append(number)
     unchained = [netlist.cells[number][0] for number in scan_cells if number not in owner]
     chained_spares = [(owner[number], netlist.cells[number][0]) for number in spare_cells if number in owner]
     used_spares = []
@@ -830,12 +896,13 @@ def check(arguments):
                    not SCAN_CELL.match(master)]
 
     # SYNCHRONIZER ENDS
+    # A used spare flop is known by the register that it holds.
     first_stage = sync_first_stages(arguments.rtl_dir)
     sync_ends = []
     for chain in chains:
         if chain.stages and first_stage is not None:
             name = netlist.cells[chain.stages[-1][0]][0]
-            if first_stage.search(name):
+            if first_stage.search(used[name][3] if name in used else name):
                 sync_ends.append((chain.index, name))
 
     # EXPECTED SEQUENCES
@@ -909,7 +976,17 @@ def check(arguments):
     print(f"scan flops: {len(scan_cells)}, in chains {len(scan_cells) - len(unchained)}; "
           f"other flops: {len(plain_flops)}")
     print(f"spare scan flops: {len(spare_cells)} named {SPARE_PREFIX}*, {len(chained_spares) or 'none'} in a chain, "
-          f"{len(used_spares) or 'none'} in use")
+          f"{len(used_spares) or 'none'} in use" + (f", apart from the {len(used)} spares of the used list" if used else ""))
+    if used:
+        problems = used_problems(netlist, used, chains, owner)
+        for problem in problems:
+            failures.append(f"used spare {problem}")
+            print(f"used spare {problem}")
+        if not problems:
+            listed = sorted((owner[number], netlist.cells[number][0]) for number in scan_cells
+                            if netlist.cells[number][0] in used)
+            print(f"used spares: {len(used)} connected, flops in chains "
+                  f"{', '.join(f'{index} ({name})' for index, name in listed)} behind their listed flops")
     print(f"shift: {cycles} cycles at {SHIFT_PERIOD_NS:g} ns, seed {arguments.seed}")
     over = [chain.index for chain in chains if chain.length > CHAIN_LIMIT]
     if over:
