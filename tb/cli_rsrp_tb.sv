@@ -74,6 +74,7 @@ module cli_rsrp_tb;
   // RUN STATE
   string test_name = "random";
   int seed = 1;
+  int revision = 12;             // release 1.2 or 1.3
   scoreboard board = null;
   int lanes = 8;
   config_set pending = null;     // what the pending registers should hold
@@ -156,6 +157,10 @@ module cli_rsrp_tb;
   // STREAM MONITORS
   bit [63:0] held_report = 64'd0;
   bit report_held = 1'b0;
+  bit ready_since_reset = 1'b0;  // tone_ready has risen since rst_n
+  int held_cycles = 0;
+  int reset_offer_cycles = 0;    // a first tone offered during rst_n
+  int release_offer_cycles = 0;  // and after it, before tone_ready rises
 
   always @(posedge clk) begin
     if (board != null) begin
@@ -165,10 +170,23 @@ module cli_rsrp_tb;
         if (rpt_valid !== 1'b0)
           fail("rpt_valid is not low during rst_n");
         report_held <= 1'b0;
+        ready_since_reset = 1'b0;
+        if (tone_valid === 1'b1 && tone_first === 1'b1)
+          reset_offer_cycles++;
       end
       else begin
         if (started && $isunknown({tone_ready, rpt_valid}))
           fail($sformatf("unknown tone_ready %b or rpt_valid %b", tone_ready, rpt_valid));
+        board.model.ingress_cycle(tone_valid === 1'b1, tone_first === 1'b1, tone_ready === 1'b1, open_symbol != null,
+                                  !ready_since_reset);
+        if (tone_valid === 1'b1 && tone_first === 1'b1 && tone_ready === 1'b0 && open_symbol == null) begin
+          if (ready_since_reset)
+            held_cycles++;
+          else
+            release_offer_cycles++;
+        end
+        if (tone_ready === 1'b1)
+          ready_since_reset = 1'b1;
         if (tone_valid && tone_ready)
           ingest(tone_data, tone_first, tone_last);
         if (tone_valid && !tone_ready)
@@ -498,6 +516,8 @@ module cli_rsrp_tb;
   int tone_gap_left = 0;
   bit tone_offered = 1'b0;
 
+  bit direct_tones = 1'b0;       // the test drives the tone port, with the queue empty
+
   always @(posedge clk) begin
     if (tone_offered && tone_ready === 1'b1 && rst_n === 1'b1) begin
       tone_offered = 1'b0;
@@ -524,7 +544,8 @@ module cli_rsrp_tb;
         end
       end
     end
-    tone_valid <= #(SKEW) tone_offered;
+    if (!direct_tones)
+      tone_valid <= #(SKEW) tone_offered;
     stream_busy = tone_queue.size() > 0;
   end
 
@@ -680,7 +701,7 @@ module cli_rsrp_tb;
     want = {24'd0, 4'(current_tag), 1'b0, 1'b0, cfg_active, 1'b0};
     if (data !== want)
       fail($sformatf("%s: STATUS %h, expected %h", when, data, want));
-    read_expect(ADDR_ERRORS, {27'd0, board.expected_errors()}, $sformatf("%s: ERRORS", when));
+    read_expect(ADDR_ERRORS, {26'd0, board.expected_errors()}, $sformatf("%s: ERRORS", when));
     reg_read(ADDR_SYMBOLS, data);
     if (symbols_value(data) != (board.symbols.size() & 65535) || data[31:16] !== 16'd0)
       fail($sformatf("%s: SYMBOLS %h, expected %0d", when, data, board.symbols.size()));
@@ -808,7 +829,7 @@ module cli_rsrp_tb;
       end
     end
     reg_write(ADDR_COMMIT, 32'h1, ERROR, error);
-    reg_write(ADDR_ERRORS, 32'h1F, ERROR, error);
+    reg_write(ADDR_ERRORS, {26'd0, board.model.error_bits()}, ERROR, error);
     read_profile(120, 1'b0, ERROR);
     read_expect(ADDR_COMMIT, 32'h0, "COMMIT during rst_n");
   endtask
@@ -1140,7 +1161,7 @@ module cli_rsrp_tb;
     board.by_tag[(current_tag + 1) & 15] = solo.copy();
     hresetn_then(ops);
     pending = solo.copy();
-    if (ops[0].rdata[31:24] != 8'h01 || ops[0].rdata[7:0] != 8'(lanes))
+    if (ops[0].rdata[31:24] != board.model.id_register()[31:24] || ops[0].rdata[7:0] != 8'(lanes))
       fail($sformatf("ID read in the first cycle after hresetn: %h", ops[0].rdata));
     finish_commit(solo);
     cfg = solo;
@@ -1189,7 +1210,7 @@ module cli_rsrp_tb;
       real lag = 0.1 + 0.3 * real'(point) + real'($urandom_range(200, 0)) / 1000.0;
       ops.delete();
       if (point % 4 == 3)
-        ops.push_back(make_op(1'b1, ADDR_ERRORS, 32'h1F));
+        ops.push_back(make_op(1'b1, ADDR_ERRORS, {26'd0, board.model.error_bits()}));
       else
         ops.push_back(make_op(1'b1, ADDR_COMMIT, $urandom));
       both_then(ops, lag);
@@ -1241,10 +1262,10 @@ module cli_rsrp_tb;
                      op.aborted ? "aborted" : "OKAY"));
   endtask
 
-  task automatic clear_errors(bit [4:0] mask);
-    write(ADDR_ERRORS, {27'd0, mask});
+  task automatic clear_errors(bit [5:0] mask);
+    write(ADDR_ERRORS, {26'd0, mask});
     board.clear_errors(mask);
-    read_expect(ADDR_ERRORS, {27'd0, board.expected_errors()}, $sformatf("ERRORS after clearing %b", mask));
+    read_expect(ADDR_ERRORS, {26'd0, board.expected_errors()}, $sformatf("ERRORS after clearing %b", mask));
   endtask
 
   task automatic test_errors();
@@ -1319,7 +1340,7 @@ module cli_rsrp_tb;
     // ERRORS is write-one-to-clear
     clear_errors(5'b00000);
     clear_errors(5'b00010);
-    clear_errors(5'b11111);
+    clear_errors(board.model.error_bits());
 
     // rejected commits leave the configuration as it was
     for (int c = 0; c < 6; c++) begin
@@ -1737,6 +1758,300 @@ module cli_rsrp_tb;
     end
   endtask
 
+  // INGRESS HELD FLAG
+  // ERRORS[5] of release 1.3. The aligned experiments launch the bus transfer at an hclk edge whose phase to clk
+  // is always the same, so the synchronizers take the same clk cycles each time and a one-cycle shift of the
+  // flag against the framing flag shows.
+  localparam int ALIGNED_FIRST = 3;
+  localparam int ALIGNED_LAST = 15;
+  realtime clk_rise_time = 0.0;
+  int phase_reference = -1;      // ps from the last clk rise to 0.1 ns after the aligned hclk edge
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  // returns 0.1 ns after the hclk edge
+  task automatic wait_aligned_edge();
+    int phase;
+    longint start = hclk_cycles;
+    forever begin
+      @(posedge hclk);
+      #0.1;
+      phase = $rtoi(($realtime - clk_rise_time) * 1000.0 + 0.5);
+      // Edges close to a clk edge are never the reference, so its phase is read the same way every time
+      if (phase_reference < 0 && phase >= 150 && phase <= 850)
+        phase_reference = phase;
+      if (phase == phase_reference)
+        break;
+      if (hclk_cycles - start > 5000) begin
+        fail("no hclk edge came back to the phase of the aligned experiments");
+        break;
+      end
+    end
+  endtask
+
+  // takes effect at the next clk edge
+  task automatic drive_tone(bit valid, bit first);
+    tone_valid <= #(SKEW) valid;
+    tone_first <= #(SKEW) first;
+    tone_last <= #(SKEW) first;
+    tone_data <= #(SKEW) 32'h0100_0100;
+  endtask
+
+  // An ERRORS write of mask from an aligned edge while the port offers a tone up to the last_edge-th clk edge
+  // after it. Gives the ERRORS read that follows.
+  task automatic aligned_clear(bit first, int last_edge, bit [5:0] mask, output logic [31:0] after);
+    bus_request request = new();
+    wait_aligned_edge();
+    request.ops.push_back(make_op(1'b1, ADDR_ERRORS, {26'd0, mask}));
+    bus_queue.push_back(request);
+    drive_tone(1'b1, first);
+    repeat (last_edge)
+      @(posedge clk);
+    drive_tone(1'b0, first);
+    while (!request.done)
+      @(posedge hclk);
+    if (request.ops[0].error || request.ops[0].aborted)
+      fail("aligned ERRORS write did not complete with OKAY");
+    repeat (16)
+      @(posedge clk);
+    reg_read(ADDR_ERRORS, after);
+  endtask
+
+  // Back-to-back ERRORS reads from an aligned edge while the port offers a tone from the first_edge-th clk edge
+  // after it. Gives the index of the first read that shows the flag.
+  task automatic aligned_set(bit first, int first_edge, int flag, output int seen);
+    bus_request request = new();
+    wait_aligned_edge();
+    for (int i = 0; i < 16; i++)
+      request.ops.push_back(make_op(1'b0, ADDR_ERRORS));
+    bus_queue.push_back(request);
+    repeat (first_edge - 1)
+      @(posedge clk);
+    drive_tone(1'b1, first);
+    while (!request.done)
+      @(posedge hclk);
+    @(posedge clk);
+    drive_tone(1'b0, first);
+    seen = -1;
+    foreach (request.ops[i]) begin
+      if (request.ops[i].error || request.ops[i].aborted)
+        fail("aligned ERRORS read did not complete with OKAY");
+      if (seen < 0 && request.ops[i].rdata[flag])
+        seen = i;
+      else if (seen >= 0 && !request.ops[i].rdata[flag])
+        fail($sformatf("ERRORS[%0d] fell again in read %0d of an aligned burst", flag, i));
+    end
+    repeat (16)
+      @(posedge clk);
+  endtask
+
+  // the first aligned write whose flag survives; every later one must keep it too
+  function automatic int clear_boundary(bit survived [ALIGNED_LAST + 1], string what);
+    int boundary = -1;
+    for (int k = ALIGNED_FIRST; k <= ALIGNED_LAST; k++) begin
+      if (survived[k] && boundary < 0)
+        boundary = k;
+      else if (!survived[k] && boundary >= 0)
+        fail($sformatf("%s: offers up to edge %0d were cleared, offers up to edge %0d were not", what, k,
+                       boundary));
+    end
+    return boundary;
+  endfunction
+
+  task automatic settle_errors(string when);
+    repeat (16)
+      @(posedge clk);
+    read_expect(ADDR_ERRORS, {26'd0, board.expected_errors()}, $sformatf("ERRORS %s", when));
+  endtask
+
+  task automatic test_held();
+    config_set cfg = new();
+    tone_frame frame;
+    beat_t beats [$];
+    beat_t part [$];
+    ahb_op_t ops [$];
+    logic [31:0] data;
+    bit [5:0] all = board.model.error_bits();
+    bit survived [2][ALIGNED_LAST + 1];
+    int boundary [2];
+    int seen [2];
+    int count [2];
+    realtime burst [2];
+
+    // five resources on 36 tones: with rpt_ready low the first symbol fills the report queue and its set stays
+    // in use, and the second symbol takes the other set
+    for (int r = 0; r < 5; r++)
+      cfg.r[r] = '{en: 1'b1, start: 0, len: 36, u: random_range(0, 29), v: random_range(0, 1),
+                   ncs: random_range(0, 11), offset: random_range(0, 1023)};
+    commit(cfg);
+    wait_quiet();
+    clear_errors(all);
+    sink_mode = 3;
+    frame = make_frame(cfg, 36, -40, -20);
+    frame_beats(frame, beats);
+    send_beats(beats);
+    beats.delete();
+
+    // a first tone inside a symbol, with both sets in use, is taken and sets only the framing flag
+    frame = make_frame(cfg, 36, -40, -20);
+    frame_beats(frame, beats);
+    part = beats[0:9];
+    send_beats(part);
+    beats.delete();
+    frame = make_frame(cfg, 36, -40, -20);
+    frame_beats(frame, beats);
+    send_beats(beats);
+    settle_errors("after a first tone inside a symbol");
+    if (!board.expected_errors()[ERR_FRAMING] || board.expected_errors()[ERR_HELD])
+      fail("first tone inside a symbol not reached");
+
+    repeat (200)
+      @(posedge clk);
+    if (tone_ready !== 1'b0)
+      fail("tone_ready did not fall with both residual sets in use");
+
+    // nothing offered with tone_first high, then a tone that is not a first one
+    direct_tones = 1'b1;
+    @(posedge clk);
+    drive_tone(1'b0, 1'b1);
+    repeat (20)
+      @(posedge clk);
+    tone_last <= #(SKEW) 1'b0;
+    tone_first <= #(SKEW) 1'b0;
+    tone_valid <= #(SKEW) 1'b1;
+    repeat (20)
+      @(posedge clk);
+    drive_tone(1'b0, 1'b0);
+    settle_errors("after tones held off that are not first ones");
+
+    // a first tone held off sets the flag, and a clear while it waits leaves it set
+    count[0] = held_cycles;
+    @(posedge clk);
+    drive_tone(1'b1, 1'b1);
+    settle_errors("with a first tone held off");
+    if (held_cycles == count[0] || !board.expected_errors()[ERR_HELD])
+      fail("no first tone was held off");
+    write(ADDR_ERRORS, 32'h20);
+    board.clear_errors(6'b100000);
+    settle_errors("after a clear while a first tone was held off");
+    if (!board.expected_errors()[ERR_HELD])
+      fail("ERRORS[5] not predicted set after a clear while a first tone was held off");
+    @(posedge clk);
+    drive_tone(1'b0, 1'b1);
+
+    // write one to clear, bit by bit
+    settle_errors("after the held first tone was withdrawn");
+    clear_errors(6'b000001);
+    clear_errors(6'b010000);
+    clear_errors(6'b011110);
+    clear_errors(6'b100000);
+    clear_errors(all);
+
+    // aligned clears and sets against the held flag
+    for (int k = ALIGNED_FIRST; k <= ALIGNED_LAST; k++) begin
+      aligned_clear(1'b1, k, all, data);
+      survived[1][k] = data[ERR_HELD];
+      clear_errors(all);
+    end
+    aligned_set(1'b1, 8, ERR_HELD, seen[1]);
+    clear_errors(all);
+    if (tone_ready !== 1'b0)
+      fail("a residual set came free during the aligned experiments");
+
+    // kept through hresetn alone, read from the first cycle after it
+    @(posedge clk);
+    drive_tone(1'b1, 1'b1);
+    repeat (8)
+      @(posedge clk);
+    drive_tone(1'b0, 1'b1);
+    settle_errors("before hresetn");
+    if (!board.expected_errors()[ERR_HELD])
+      fail("ERRORS[5] not set before hresetn");
+    ops.delete();
+    for (int i = 0; i < 3; i++)
+      ops.push_back(make_op(1'b0, ADDR_ERRORS));
+    hresetn_then(ops);
+    foreach (ops[i])
+      if (ops[i].rdata !== {26'd0, board.expected_errors()})
+        fail($sformatf("ERRORS read %0d from the first cycle after hresetn: %h, expected %h", i, ops[i].rdata,
+                       {26'd0, board.expected_errors()}));
+
+    // cleared by rst_n alone, with a first tone held off as it falls and offered through it and after it
+    @(posedge clk);
+    drive_tone(1'b1, 1'b1);
+    settle_errors("before rst_n");
+    if (!board.expected_errors()[ERR_HELD])
+      fail("ERRORS[5] not set before rst_n");
+    // Reads back to back from the middle of the reset to well after the flags could be raised again, so one
+    // of them is in the first cycle after the release
+    count[0] = reset_offer_cycles;
+    count[1] = release_offer_cycles;
+    ops.delete();
+    for (int i = 0; i < 30; i++)
+      ops.push_back(make_op(1'b0, ADDR_ERRORS));
+    fork
+      pulse_rst_n(0.5);
+      begin
+        repeat (16)
+          @(posedge clk);
+        burst[0] = $realtime;
+        ahb_run(ops);
+        burst[1] = $realtime;
+      end
+      begin
+        do
+          @(posedge clk);
+        while (!(rst_n === 1'b1 && tone_valid === 1'b1 && tone_ready === 1'b1));
+        drive_tone(1'b0, 1'b1);
+      end
+    join
+    foreach (ops[i]) begin
+      if (ops[i].error || ops[i].aborted || ops[i].waits != 0)
+        fail($sformatf("ERRORS read %0d around rst_n was not a zero-wait OKAY", i));
+      if (ops[i].rdata !== 32'd0)
+        fail($sformatf("ERRORS read %0d around rst_n: %h", i, ops[i].rdata));
+    end
+    $display("first tone offered in %0d cycles of rst_n and %0d cycles after its release", reset_offer_cycles -
+             count[0], release_offer_cycles - count[1]);
+    if (burst[0] + 2.0 * hclk_period > rst_rise_time || burst[1] < rst_rise_time + 40.0)
+      fail("the ERRORS reads did not cover the release of rst_n");
+    if (reset_offer_cycles - count[0] < 32 || release_offer_cycles - count[1] < 2)
+      fail("no first tone offered through rst_n and its release");
+    wait_compute_ready();
+    settle_errors("after rst_n");
+
+    // the same aligned experiments against the framing flag, with no configuration active
+    for (int k = ALIGNED_FIRST; k <= ALIGNED_LAST; k++) begin
+      aligned_clear(1'b0, k, all, data);
+      survived[0][k] = data[ERR_FRAMING];
+      clear_errors(all);
+    end
+    aligned_set(1'b0, 8, ERR_FRAMING, seen[0]);
+    direct_tones = 1'b0;
+    clear_errors(all);
+
+    boundary[0] = clear_boundary(survived[0], "framing flag");
+    boundary[1] = clear_boundary(survived[1], "held flag");
+    $display("clear boundary at edge %0d for framing, %0d for held; first read showing the flag %0d and %0d",
+             boundary[0], boundary[1], seen[0], seen[1]);
+    if (boundary[0] <= ALIGNED_FIRST)
+      fail("the aligned clears did not bracket the clear cycle");
+    if (boundary[1] != boundary[0])
+      fail("a held first tone in the clk cycle of its clear is not kept as a framing tone is");
+    if (seen[0] <= 0 || seen[0] >= 15)
+      fail("the aligned reads did not bracket the framing flag");
+    if (seen[1] != seen[0])
+      fail("ERRORS[5] does not reach the bus with the latency of ERRORS[0]");
+
+    // back to normal traffic
+    sink_mode = 0;
+    commit(cfg);
+    send_symbol(cfg, 36);
+    wait_quiet();
+    check_state("after the held flag checks");
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] id;
@@ -1745,12 +2060,16 @@ module cli_rsrp_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("revision=%d", revision));
     void'($urandom(seed));
     hclk_phase = real'($urandom_range(2499, 1)) / 1000.0;
     pending = new();
     board = new(8);
-    $display("test %s seed %0d clk %0.5f ns hclk %0.3f ns phase %0.3f ns", test_name, seed, clk_period, hclk_period,
-             hclk_phase);
+    board.model.revision = revision;
+    $display("test %s seed %0d revision %0d clk %0.5f ns hclk %0.3f ns phase %0.3f ns", test_name, seed, revision,
+             clk_period, hclk_period, hclk_phase);
+    if (!(revision inside {12, 13}))
+      fail($sformatf("no release has revision %0d", revision));
 
     fork
       run_clk();
@@ -1786,7 +2105,8 @@ module cli_rsrp_tb;
 
     reg_read(ADDR_ID, id);
     lanes = int'(id[7:0]);
-    if (!(lanes inside {6, 8, 12}) || id[11:8] != 4'd5 || id[31:24] != 8'h01 || id[23:12] != 12'd0)
+    if (!(lanes inside {6, 8, 12}) || id[11:8] != 4'd5 || id[31:24] != board.model.id_register()[31:24] ||
+        id[23:12] != 12'd0)
       fail($sformatf("ID reads %h", id));
     board.lanes = lanes;
     board.model.lanes = lanes;
@@ -1801,6 +2121,8 @@ module cli_rsrp_tb;
       "errors": begin
         test_errors();
         test_estimate_peak();
+        if (revision >= 13)
+          test_held();
       end
       "commit_traffic": test_commit_traffic();
       "workload": test_workload();
@@ -1822,6 +2144,8 @@ module cli_rsrp_tb;
     words = board.check_profile_reads();
     $display("reports checked %0d, profile words checked %0d, symbols measured %0d, cycles %0d, time %0.0f ns",
              board.reports_checked, words, measured_total, clk_cycles, $realtime);
+    if (revision >= 13)
+      $display("first tone held off in %0d cycles", held_cycles);
     if (board.reports_checked == 0 && test_name != "first_access")
       fail("no report was checked");
     if (fail_count > 0)

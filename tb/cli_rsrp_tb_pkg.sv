@@ -15,6 +15,7 @@ package cli_rsrp_tb_pkg;
   localparam int ERR_COMMIT = 2;
   localparam int ERR_RANGE = 3;
   localparam int ERR_SATURATION = 4;
+  localparam int ERR_HELD = 5;
 
   localparam int TONES = 816;
   localparam int ENTRIES = 125;
@@ -471,12 +472,12 @@ package cli_rsrp_tb_pkg;
       symbols.push_back(s);
     endfunction
 
-    function bit [4:0] expected_errors();
-      return stream_errors | model.errors;
+    function bit [5:0] expected_errors();
+      return {model.held, stream_errors | model.errors};
     endfunction
 
-    function void clear_errors(bit [4:0] mask);
-      stream_errors &= ~mask;
+    function void clear_errors(bit [5:0] mask);
+      stream_errors &= ~mask[4:0];
       model.clear_errors(mask);
     endfunction
 
