@@ -215,11 +215,52 @@ covers the fault.
        repository by the requirements.
      - ``make check-release`` on a rebuild of the release commit, and on the release 1.1 hashes, which must fail
        (run ``release_1_2``)
+   * - E1
+     - From the ingress to the ``clk`` spare flops of the bus strip is 107 to 169 um. An x1 output reaches the
+       320 ps transition limit at SS at about 27 fF (154 um of wire), and no cell can be added.
+     - serious
+     - Every net of the change is held to the slew, capacitance and fanout limits at SS. The held-start event
+       leaves the ingress through a spare BUFx2 and is repeated by a spare BUFx2 in the hub cluster, half way to
+       the bus strip. The event's path is timed with the other new paths.
+     - the changed layout's sign-off at SS, TT and FF, and ``make eco-report``, which gives each new net's
+       transition (run ``release_1_3``)
+   * - E2
+     - The floorplan check and the scan shift simulation fail on any prefixed flop in a chain, and "a spare
+       stitched into chain 15" is a bad input that must fail, which is exactly the 1.3 netlist.
+     - serious
+     - One committed list of used spares (``doc/spare_cells_used.tsv``: name, function, chain) is read by the spare
+       check, the floorplan check and the shift simulation. A prefixed flop in a chain that is not on the list
+       still fails.
+     - the earlier bad inputs, and a list with a used spare left off, which must fail each check (run
+       ``release_1_3``)
+   * - E3
+     - The sign-off's frozen clock tree item compares cells, places and sinks, and its layers item only the
+       layers named, while an incremental route moves neighbours and clock trunks. A moved ``clk`` trunk would
+       pass, on a layout with FF hold at +7.4 ps, port skew at 17.8 of 30 ps and clock slew at 50.4 of 60 ps.
+     - serious
+     - Every net that the change does not touch keeps its wiring on every layer. The change stage makes those
+       nets special wiring, which the router leaves alone, routes only the changed nets and splices their
+       wiring into the released DEF. The frozen table names every routing layer and via, and excepts only the
+       changed nets, by name.
+     - the changed layout's frozen check, and its clock slew, port-register skew and hold against release 1.2
+       (run ``release_1_3``)
+   * - E4
+     - A spare scan flop has no reset, and the compute side's error flags reset synchronously. With ERRORS[5]
+       set and ``rst_n`` held for 32 cycles, no event and no clear occur, so the flag would read 1 after the
+       reset and fail equivalence on its next state.
+     - serious
+     - The reset of each patched register is built into its D from spare gates, as the RTL has it: the
+       compute reset branch is one input of the held-start gate and of the flag's AO22.
+     - the bench's revision 1.3 runs set ERRORS[5], assert ``rst_n`` alone and read the register in the first
+       cycle after the reset, on the RTL and on the changed netlist (sign-off bench and gatesim), and the
+       equivalence proofs (run ``release_1_3``)
 
 R21 and R22 came from the first whole sign-off run on the routed layout, and the specification's floorplan
 section was changed to match. R23 to R26 came from the closure and hand-off pass. S1 to S5 came from a
 review of the spare-cell plan for release 1.2 against the flow, the project's checks and the sign-off command's
-help, before the spare stage was written.
+help, before the spare stage was written. E1 to E4 came from a review of the plan for the metal-only change of
+release 1.3 against the RTL, the spare list, the layout, the project's checks and the sign-off command's help,
+before the change stage was written.
 
 RTL assertions, active in every run:
 

@@ -190,6 +190,10 @@ symbol and ``tone_last`` its last tone, and a one-tone symbol carries both. The 
 * Tones past index 815 are discarded and set ERRORS[1] (overrun). The symbol still ends at ``tone_last``, with
   T = 816. Every dropped tone sets the flag again, so a clear during such a symbol may not last.
 * ERRORS[0] and ERRORS[1] are set whether or not a configuration is active.
+* From release 1.3 on, a ``tone_first`` offered (``tone_valid`` 1) while ``tone_ready`` is 0 because both residual
+  sets are in use sets ERRORS[5] (ingress held), once for each such ``clk`` cycle. The low ``tone_ready`` of a
+  reset and of the cycle after it never sets the flag, nor does a ``tone_first`` inside a symbol. The flag tells
+  software that the engine fell behind the symbol rate and the FFT output buffer upstream backed up.
 * After ``rst_n`` rises, the synchronized reset releases at the second or third ``clk`` edge, and ``tone_ready``
   stays 0 through it and for one cycle after it.
 
@@ -290,7 +294,7 @@ bits     field
 [7:0]    LANES
 [11:8]   number of resources, 5
 [23:12]  0
-[31:24]  0x01
+[31:24]  revision: 0x02 from release 1.3 on (0x01 in releases 1.0 to 1.2)
 =======  =======================================
 
 COMMIT (0x004)
@@ -332,6 +336,8 @@ bits     field
 [2]      commit rejected
 [3]      range, a resource was skipped
 [4]      saturation in a measured resource
+[5]      ingress held: a ``tone_first`` waited for a free residual set (release 1.3 on; reads 0 in
+         releases 1.0 to 1.2, where writing it has no effect)
 =======  ====================================================================
 
 SYMBOLS (0x010)
@@ -417,7 +423,8 @@ Where requests meet
    * - a commit that fails the rule
      - The handshake completes, the active configuration and tag are unchanged, and ERRORS[2] is set.
    * - a third symbol while both sets are in use
-     - ``tone_ready`` is 0 at its ``tone_first`` until the engine frees a set. No tone is lost.
+     - ``tone_ready`` is 0 at its ``tone_first`` until the engine frees a set. No tone is lost. From release 1.3
+       on, ERRORS[5] is set.
    * - ``rpt_ready`` held low
      - The FIFO fills, and the engine waits before its next resource. Then both sets fill and ``tone_ready`` falls.
        No report is lost.
