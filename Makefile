@@ -13,7 +13,7 @@ PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
 .PHONY: synth floorplan place cts route gds views check-release check-release-bad check-views check-views-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
-    picture mutant-proofs short-reset eco-rtl eco eco-report eco-views eco-clock-slew eco-reset eco-signoff FORCE
+    picture mutant-proofs short-reset eco-rtl eco eco-report eco-views eco-clock-slew eco-reset eco-signoff eco-signoff-checks FORCE
 .DELETE_ON_ERROR:
 
 # INPUT STAMPS
@@ -725,7 +725,14 @@ short-reset:
 	python3 scripts/short_reset.py --sim '$(SIM_SWEEP)' --out-dir $(SHORT_RESET)/sweep --lengths=$(SHORT_RESET_LENGTHS) \
 	    --offsets=$(SHORT_RESET_OFFSETS) | tee $(SHORT_RESET)/sweep.txt; exit $${PIPESTATUS[0]}
 
+# Release 1.3's description, bench and coverage on the patched RTL.
+eco-signoff-checks: $(ECO)/rtl/.patched
+	@mkdir -p $(ECO_CHECKS)
+	$(SIGNOFF) run signoff/cli_rsrp_eco.toml --only lock,design,bench,coverage > $(ECO_CHECKS)/signoff.txt 2>&1; status=$$?; \
+	    cat $(ECO_CHECKS)/signoff.txt; test $$status -eq 0 && ! grep -q 'SIGNOFF FAIL' $(ECO_CHECKS)/signoff.txt
+
 ci:
 	$(MAKE) signoff-checks
+	$(MAKE) eco-signoff-checks
 	$(MAKE) ci-flow
 	$(MAKE) check-scan check-reset
