@@ -13,7 +13,7 @@ PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
 .PHONY: synth floorplan place cts route gds views check-release check-release-bad check-views check-views-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
-    picture mutant-proofs short-reset eco-rtl eco eco-report eco-views eco-clock-slew eco-reset eco-signoff eco-signoff-checks FORCE
+    picture mutant-proofs short-reset eco-rtl eco eco-report eco-views eco-clock-slew eco-reset eco-signoff eco-signoff-checks eco-masks FORCE
 .DELETE_ON_ERROR:
 
 # INPUT STAMPS
@@ -378,8 +378,8 @@ ECO_HASHES := runs/release_1_2.sha256
 $(ECO)/start.sha: $(PLACE)/13_eco.odb $(FINAL)/cli_rsrp.gds
 	@mkdir -p $(ECO)
 	cd $(BUILD) && sha256sum --strict -c $(abspath $(ECO_HASHES))
-	cd $(BUILD) && sha256sum place/13_eco.def final/cli_rsrp.gds > $(abspath $@).new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	new=$(abspath $@).$$$$.new; cd $(BUILD) && sha256sum place/13_eco.def final/cli_rsrp.gds > $$new && \
+	    if cmp -s $$new $(abspath $@); then rm $$new; else mv $$new $(abspath $@); fi
 
 $(ECO)/change.sha: $(ECO)/start.sha FORCE
 	$(call stamp,$(ECO)/start.sha eco/libraries.tcl eco/metal_change.tcl doc/spare_cells.tsv constraints/func.sdc \
@@ -541,7 +541,8 @@ signoff: gds route check-feed-points
 # The changed layout's own sign-off configuration, then the project's checks on it: equivalence with the patched
 # RTL, the used spares against their committed list, the spare, floorplan and shift checks with that list, the
 # reset check, the views (with the abstract equal to release 1.2's) and their check, the clock slew, the
-# change's report at every corner and mode, and the mutants of the new logic.
+# change's report at every corner and mode, the masks that differ, and the mutants of the new logic. The abstract
+# must equal release 1.2's pin for pin, and one with a rectangle moved must not.
 ECO_REPORTS := $(foreach corner,ss tt ff,$(foreach mode,func shift,$(ECO_CHECKS)/change_$(corner)_$(mode).txt))
 
 $(ECO_CHECKS)/change_%.txt: $(ECO)/cli_rsrp_eco.spef eco/report_change.tcl
@@ -556,10 +557,20 @@ eco-report: $(ECO_REPORTS)
 eco-views: views
 	$(MAKE) check-views VIEWS=$(ECO)/views ROUTED_STAGE=$(ECO)/cli_rsrp_eco ROUTED_GDS=$(ECO)/cli_rsrp_eco.gds \
 	    CHECKS=$(ECO_CHECKS)
-	cmp $(ECO)/views/cli_rsrp.lef $(VIEWS)/cli_rsrp.lef && echo "abstract: equal to release 1.2's"
+	python3 scripts/lef_equal.py $(ECO)/views/cli_rsrp.lef $(VIEWS)/cli_rsrp.lef
+	sed '0,/^        RECT  /s/^\(        RECT  [0-9.]*\)[0-9] /\15 /' $(ECO)/views/cli_rsrp.lef > $(ECO_CHECKS)/lef_moved.lef
+	! python3 scripts/lef_equal.py $(ECO_CHECKS)/lef_moved.lef $(VIEWS)/cli_rsrp.lef > $(ECO_CHECKS)/lef_moved.txt
+	grep '^lef: FAIL' $(ECO_CHECKS)/lef_moved.txt
 
 eco-clock-slew:
 	$(MAKE) -j 6 check-clock-slew ROUTED_STAGE=$(ECO)/cli_rsrp_eco CHECKS=$(ECO_CHECKS)
+
+# The masks that the change remakes: the released and the changed GDS compared layer by layer.
+eco-masks: $(ECO)/cli_rsrp_eco.gds $(FINAL)/cli_rsrp.gds scripts/gds_layer_diff.py
+	@mkdir -p $(ECO_CHECKS)
+	python3 scripts/gds_layer_diff.py --names $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(FINAL)/cli_rsrp.gds \
+	    $(ECO)/cli_rsrp_eco.gds > $(ECO_CHECKS)/masks.txt
+	tail -n 1 $(ECO_CHECKS)/masks.txt
 
 eco-reset: $(ECO)/cli_rsrp_eco.odb
 	python3 scripts/reset_xcheck.py --netlist $(ECO)/cli_rsrp_eco.v --out-dir $(ECO_CHECKS)/reset
@@ -574,7 +585,7 @@ eco-signoff: eco $(ECO)/synth/cli_rsrp.v
 	$(MAKE) $(ECO)/equivalence/pass || status=1; \
 	$(MAKE) check-used-spare-list check-eco-spares check-eco-spares-bad || status=1; \
 	$(MAKE) check-eco-floorplan check-eco-floorplan-bad check-eco-scan eco-reset || status=1; \
-	$(MAKE) eco-views eco-clock-slew eco-report || status=1; \
+	$(MAKE) eco-views eco-clock-slew eco-report eco-masks || status=1; \
 	$(MAKE) eco-mutants || status=1; \
 	test $$status -eq 0
 

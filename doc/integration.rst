@@ -342,6 +342,29 @@ that fails it. A change:
   ``SI`` on the spare's ``QN``; the chain then inverts once more and grows by one flop
 - reroutes only the nets that it touched, and is signed off again with the spare list updated for the cells taken
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 changed in the metal layers alone. Software sees two differences:
+
+- ERRORS[5] (ingress held) is set when a ``tone_first`` waits for a free residual set, and cleared by writing 1
+  to it, like bits 0 to 4. It shows that the engine fell behind the symbol rate and the FFT output buffer backed
+  up. In release 1.2 the bit reads 0.
+- ID[31:24] reads 0x02 (0x01 in releases 1.0 to 1.2), so software can tell the two apart.
+
+Nothing else changes at the ports: the pins, their shapes and order, the outline, the clocks, the budgets and the
+scan ports are those of release 1.2, and the abstract LEF of release 1.3 is equal to release 1.2's, pin for pin
+and in its obstructions (the writer lists the supply pins at another place in the file).
+The Liberty models, netlist, SPEF and constraints are remade from the changed layout. The change remakes the
+masks of M2 to M7 and V1 to V6. The base layers, M1, V7, M8, V8 and M9 are those of release 1.2, so a wafer
+held before metal can take it. The change used 24 spares (``doc/spare_cells_used.tsv``), and 834 are left. The
+bus strip's west cluster (``bus0``) has no spare flop left, and the engine specification (section Spare cells)
+gives the reach that the rest leave.
+
+The change's routed DEF ships with the views of release 1.3 (``cli_rsrp_routed.def.gz``), and its SHA-256 and
+the GDS's are in ``runs/release_1_3.sha256``. A later change starts from it as this one started from release
+1.2's.
+
 What was not checked
 --------------------
 

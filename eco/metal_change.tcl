@@ -321,8 +321,11 @@ attach $read5 Y eco_rdata5
 attach $buffer5 A eco_rdata5
 
 # ID[31:24] = 0x02
-# Bit 24 was NAND(mux, !id): its ID term goes to the cluster's tie-high cell. Bit 25 was the inverter of its
-# mux and becomes NAND(mux, !id), on the address decode that bits 1, 2, 8, 10 and 24 share.
+# Bit 24 was NAND(mux, !id) and becomes the inverse of its mux alone, through a spare inverter. Tying the NAND's
+# ID input high would do the same, but the timing model then takes the NAND's arc without its held input and
+# reads the port's earliest output 1.2 ps before flat timing at SS. Bit 25 was the inverter of its mux and
+# becomes NAND(mux, !id), on the address decode that bits 1, 2, 8, 10 and 24 share. The two old gates are left
+# without a load.
 set id_n [released_net _046978_ OR3x1_ASAP7_75t_L]
 foreach bit {24 25} {
     set buffer [port_buffer "ahb_hrdata\[$bit\]"]
@@ -333,9 +336,10 @@ foreach bit {24 25} {
     }
     set read_buffer($bit) $buffer
 }
-set one [take tiehi bus0 [center $read_gate(24)] "ahb_hrdata\[24\]: ID bit 24 off"]
-attach $one H eco_revision_one
-attach $read_gate(24) B eco_revision_one
+set read24 [take inv bus0 [center $read_buffer(24)] "ahb_hrdata\[24\]: ID bit 24 off"]
+attach $read24 A [[[$read_gate(24) findITerm A] getNet] getName]
+attach $read24 Y eco_rdata24
+attach $read_buffer(24) A eco_rdata24
 set read25 [take nand2 bus0 [center $read_buffer(25)] "ahb_hrdata\[25\]: ID bit 25 on"]
 attach $read25 A [[[$read_gate(25) findITerm A] getNet] getName]
 attach $read25 B [$id_n getName]

@@ -90,9 +90,9 @@ except = [
     "eco_*",
     # register outputs, port buffers, decodes and reset branches that the new gates read
     "_008564_", "_008565_", "_008684_", "net3677", "net3679", "net3452", "_018105_", "_030862_", "_030863_", "net3619",
-    "net4316", "_036180_", "_046978_", "_054716_", "_054747_",
-    # inputs of the ahb_hrdata[5] and [25] port buffers, which move to the new read gates
-    "net3697", "net3707",
+    "net4316", "_036180_", "_046978_", "_054423_", "_054716_", "_054747_",
+    # inputs of the ahb_hrdata[5], [24] and [25] port buffers, which move to the new read gates
+    "net3696", "net3697", "net3707",
     # scan: QN of the chain flop ahead of each new flop, and the scan enable branches that the new flops join
     "_003823_", "_008619_", "_008714_", "net3315", "net3419", "net3569",
     # tie nets that gave up the inputs of the used spares
