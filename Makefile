@@ -13,7 +13,7 @@ PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
 .PHONY: synth floorplan place cts route gds views check-release check-release-bad check-views check-views-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
-    picture mutant-proofs short-reset eco-rtl eco eco-report eco-views eco-clock-slew eco-reset eco-signoff eco-signoff-checks eco-masks FORCE
+    picture mutant-proofs short-reset eco-rtl eco eco-report eco-views eco-clock-slew eco-reset eco-signoff eco-signoff-checks eco-masks check-eco-release eco-drc-draws FORCE
 .DELETE_ON_ERROR:
 
 # INPUT STAMPS
@@ -267,6 +267,10 @@ drc-draws: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/pass)
 	python3 scripts/drc_windows.py --jobs $(DRC_CORES) --require-all --json $(DRC_DIR)/windows.json \
 	    $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) | tee $(DRC_DIR)/windows.txt; exit $${PIPESTATUS[0]}
 
+# The same draws on the changed layout of release 1.3, into build/eco/drc.
+eco-drc-draws:
+	$(MAKE) drc-draws DRC_CONFIG=signoff/cli_rsrp_eco.toml DRC_GDS=$(ECO)/cli_rsrp_eco.gds DRC_DIR=$(ECO)/drc
+
 # FEED POINTS
 # Where the modem's grid lands on the M9 straps, for the IR drop. The committed copy is generated from the
 # routed DEF by make feed-points, and sign-off stops if it no longer matches the grid.
@@ -406,6 +410,10 @@ $(ECO)/cli_rsrp_eco.gds: $(ECO)/cli_rsrp_eco.odb scripts/def_to_gds.py
 
 $(ECO)/timing_route_%.txt: $(ECO)/cli_rsrp_eco.spef flow/report_route.tcl flow/clock_pins.tcl $(SESSION_FILES)
 	$(call report_layout,$(ECO),$(ECO)/cli_rsrp_eco.odb,report_route,$(shell echo $* | tr a-z A-Z))
+
+# The changed layout of a build against the release 1.3 hashes, as check-release does for release 1.2.
+check-eco-release: $(ECO)/cli_rsrp_eco.gds
+	cd $(BUILD) && sha256sum --strict -c $(abspath runs/release_1_3.sha256)
 
 eco: $(ECO)/cli_rsrp_eco.gds $(ECO)/timing_route_ss.txt $(ECO)/timing_route_tt.txt $(ECO)/timing_route_ff.txt
 	@grep -E '^(used|scan:|port register|held the)' $(ECO)/metal_change.log
