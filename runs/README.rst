@@ -245,6 +245,22 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - SIGNOFF PASS under the release bars; drc 0 on 62 windows, lvs clean
      - 53.0% at first placement, before the spares
+   * - `eco_change <eco_change.rst>`_, working build, make eco and sign-off ``--only`` runs
+     - release 1.3's change in metal on the release 1.2 DEF: held wiring, a hold delay, the ID bit 24 read
+     - +44.6
+     - 0
+     - +7.4 (FF)
+     - 0
+     - frozen, routing and lvs pass; 72 router markers at the tone pins, as in release 1.2
+     - unchanged; 24 spares used, 57 nets rerouted
+   * - `release_1_3 <release_1_3.rst>`_, clean clones of commits c8754e6 (RECORD=1) and b68bf51 (RELEASE=1)
+     - release sign-off of release 1.2 rebuilt and of the changed layout, own checks, views, mask comparison
+     - +44.6
+     - 0
+     - +7.4 (FF)
+     - 0
+     - SIGNOFF PASS at both levels; drc 0 on 62 windows, lvs clean
+     - unchanged; 0 cells added, removed, resized or moved
    * - `short_reset <short_reset.rst>`_, commit 7ef0bba, make short-reset
      - compute resets of 0 to 34 edges during a measurement, RTL
      - 

@@ -295,6 +295,26 @@ windows of the L are not covered`` for seed 4 alone), and the count passed:
      - 1
      - 258
 
+Release 1.3
+-----------
+
+Release 1.3 changes M2 to M7 and V1 to V6, so its GDS (SHA-256 ``617bb417...``, the same file from the working
+build and the clean clones of the record and release runs) needs draws of its own, and draws on the release 1.2
+GDS do not count. ``make eco-drc-draws`` runs the 41 seeds of ``make drc-draws`` on it through the same rule, with
+the changed layout's configuration. The draws ran in the working build two at a time on 3 cores each, beside the
+record and release runs, which slowed them to about 20 to 25 minutes a draw. By the time this record was
+written, 16 had run, and all passed (seeds 2, 4, 5, 6, 7, 10, 15, 18, 1019, 1111, 2004, 2011, 2014, 2024, 2027
+and 2037). Together they cover 221 of the 258 windows:
+
+.. code-block:: text
+
+   windows drawn together: 221 of the L's 258 (86%), 306 in the bounding box; 1 clips unplaced
+   windows of the L not drawn or unplaced: 37: [(0, 16), (1, 17), (3, 11), (3, 12), (3, 13), (3, 17), ...
+
+The other 25 seeds had not run, so 37 windows of the L have not yet passed a draw on the release 1.3 GDS, and
+``make eco-drc-draws`` has not yet run end to end. This stays open.
+
+
 Release 1.1
 -----------
 

@@ -21,71 +21,76 @@ step, and their versions, is described in `tools/`.
 
 ## Targets and results
 
-This is release 1.2 of the block, its second maintenance release. The RTL, the outline, the pins and the
-function are those of releases 1.0 and 1.1. What changed is the layout and the evidence behind the GDS:
+This is release 1.3 of the block, a metal-only change of release 1.2. Software asked for a flag that shows the
+engine fell behind the symbol rate, so ERRORS[5] (ingress held) is set when a `tone_first` waits for a free
+residual set, and ID[31:24] reads 0x02. The ports, pins, outline, clocks and budgets are those of release 1.2:
 
-- 858 spare cells in 22 clusters of 39 LVT cells (scan flops, inverters and buffers, NAND2, NOR2, XOR2, XNOR2,
-  AOI22, AO22, OAI22 and tie cells) stand among the units that late fixes touch, so that a fix can be made in the
-  metal layers alone. A flow stage of their own, after scan stitching, places them by the data flow, ties them,
-  puts the spare flops on their clock's tree and holds them with `dont_touch` (specification, section Spare
-  cells; design review S1 to S5).
-- Every logic cell has a spare of each kind within 45 um, and every register a spare flop of its own clock,
-  measured on the routed layout: worst 41.2 um (flop), 40.2 um (inverter or buffer), 37.8 um (two-input gate),
-  38.5 um (complex gate).
-- `make check-spares` holds the final layout to the list written at insertion (`doc/spare_cells.tsv`), and
-  fails on a removed spare, a read output, a changed tie and a moved spare, among eleven bad inputs. The scan,
-  floorplan and shift checks know spare flops by their prefix, unread outputs and tied inputs, and still fail on
-  a functional flop outside every chain.
-- The released routed DEF ships with the views, and `make check-release` compares a rebuild with its SHA-256
-  and the GDS's (`runs/release_1_2.sha256`).
+- The RTL and the layout scripts of release 1.2 stay frozen, and `make` still builds its database. The change is
+  a patch to a copy of the RTL (`eco/rtl.patch`) and a stage of its own (`eco/metal_change.tcl`) that starts
+  only from a rebuild whose routed DEF and GDS match release 1.2's hashes.
+- It takes 24 of the 858 spare cells (`doc/spare_cells_used.tsv`), wires them into the held-start event at the
+  ingress, the sticky flag, the clear bit and a two-stage synchronizer in the bus strip, and the read terms ahead
+  of the port buffers, and stitches the five new flops into scan chains of their own clocks. No cell is added,
+  removed, moved or resized.
+- Only the 57 changed nets are routed, with every other wire held, and spliced into the released DEF. The change
+  remakes the masks of M2 to M7 and V1 to V6; the base layers, M1, V7, M8, V8 and M9 stay as released.
+- The changed layout has a sign-off configuration of its own (`signoff/cli_rsrp_eco.toml`) with the same locked
+  limits, a frozen table against the release 1.2 DEF and zero-change goals, and `make signoff` signs off both
+  levels (design review E1 to E4).
 
-The figures come from `make signoff RELEASE=1` on a clean clone of commit 16d3d6b (run `release_1_2`), which
-rebuilt every stage from the RTL to the GDS, ran the whole sign-off under the release bars in both modes at SS,
-TT and FF on extracted parasitics, and then the project's own checks and the hand-off views with their check.
-The record run before it (`make signoff RECORD=1` on a clean clone of commit b6e9661, which differs only in the
-record) gave the same figures, the same routed DEF and a GDS equal byte for byte. Every figure that involves the
-SRAMs rests on their abstract views (typical timing only, power an estimate) and is an estimate. Release 1.1
-remains at commit 72585f7 (run `release_1_1`) and release 1.0 at commit 68b04ea (run `release_1_0`); from either
-clone `make signoff` builds that release as before. Neither was rebuilt in this pass.
+Release 1.2 added the spare cells: 858 in 22 clusters of 39 LVT cells, placed by the data flow, tied, on their
+clock's tree and held with `dont_touch` (specification, section Spare cells; design review S1 to S5).
+
+The figures come from `make signoff RELEASE=1` on a clean clone of commit b68bf51 (run `release_1_3`), which
+rebuilt release 1.2 from its RTL to the GDS, found it equal to the release 1.2 hashes, signed it off, made the
+change in metal and signed off the changed layout, each under the release bars in both modes at SS, TT and FF on
+extracted parasitics, with the project's own checks of both levels and the hand-off views of both. The record run
+before it (`make signoff RECORD=1` on a clean clone of commit c8754e6) gave the same figures and the same GDS
+and routed DEF at both levels. Every figure that involves the SRAMs rests on their abstract views (typical timing
+only, power an estimate) and is an estimate. Releases 1.2, 1.1 and 1.0 remain at their commits below. Both runs
+rebuilt release 1.2 from this commit's frozen RTL and scripts equal to its hashes; releases 1.1 and 1.0 were not
+rebuilt in this pass.
 
 | Release | Commit | GDS SHA-256 | Routed DEF SHA-256 | Record |
 |---|---|---|---|---|
+| 1.3 | b68bf51 | `617bb417e914989b...` | `1c566a3da06b7546...` | run `release_1_3` |
 | 1.2 | 16d3d6b | `7602b72c16acea85...` | `a2193297d772c497...` | run `release_1_2` |
 | 1.1 | 72585f7 | `e8d40ca3521d5206...` | `65ad987f85a924fa...` | run `release_1_1` |
 | 1.0 | 68b04ea | | | run `release_1_0` |
 
 | Target (requirements) | Result | Record |
 |---|---|---|
-| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met: WNS +44.6 ps at SS (TT +226.6 ps, FF +277.4 ps); scan shift at 100 MHz +713.0 ps; estimate on SRAM paths | run `release_1_2` |
-| Hold at SS and FF, 10 ps uncertainty | met: SS +22.6 ps, TT +13.2 ps, FF +7.4 ps, in both modes; estimate on SRAM paths | run `release_1_2` |
-| Clock transition at most 60 ps (constraints, every clock network pin, every corner and mode) | met: worst network pin 50.4 ps at SS, 45.3 ps at TT, 44.2 ps at FF; worst register clock pin 44.7 ps at SS, 32.7 ps at TT (sign-off) | `make check-clock-slew`, runs `release_1_2`, `clock_slew` |
-| Port registers within 30 ps of the mean clock arrival | 17.8 ps at SS (`clk`), 12.7 ps (`hclk`) | run `release_1_2` |
+| 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met: WNS +44.6 ps at SS (TT +226.6 ps, FF +277.4 ps), as in release 1.2; scan shift at 100 MHz +713.0 ps; estimate on SRAM paths | run `release_1_3` |
+| Hold at SS and FF, 10 ps uncertainty | met: SS +22.6 ps, TT +13.2 ps, FF +7.4 ps, in both modes, as in release 1.2; estimate on SRAM paths | run `release_1_3` |
+| Clock transition at most 60 ps (constraints, every clock network pin, every corner and mode) | met: worst network pin 50.4 ps at SS, 45.3 ps at TT, 44.2 ps at FF; worst register clock pin 44.7 ps at SS, 32.7 ps at TT (sign-off); the trees are release 1.2's, wire for wire | `make check-clock-slew`, runs `release_1_3`, `clock_slew` |
+| Port registers within 30 ps of the mean clock arrival | 17.9 ps at SS (`clk`, 172 port registers), 12.8 ps (`hclk`, 330), with the three new port registers (release 1.2: 17.8 and 12.7 ps) | run `release_1_3` |
 | Port budgets: tone 360 ps, report 510 ps, AHB 1.1 ns of 2.5 ns | in the constraints from the mean clock arrival; sdc, constrained and exceptions pass | run `release_1_2` |
 | SLVT at most 25% of cells | 5.6% of logic cells at first placement (3,337 of 59,280), 4.7% on the final netlist (2,951 of 62,430), spares included | floorplan check, `make check-slvt`, run `release_1_2` |
 | Starting utilization 53%, outline fixed at RTL freeze | 53.00% of the L at the first placement of the scan netlist, before the spares (54.5% with them and every placed cell); outline goal 27,823 um2 (27,750 to 27,900) | floorplan check, goals, runs `outline_53`, `release_1_2` |
 | Signals on M1 to M7, M8 and M9 for power | signals and clocks on M2 to M7; M7 also has supply straps | routing check, run `first_route` |
-| About 50,000 cells, L of 6, 8 or 12 | L = 6; 55,862 logic cells from synthesis, 62,549 placed cells after the tree and repair, 858 of them spares | runs `synthesis_lanes`, `release_1_2` |
+| About 50,000 cells, L of 6, 8 or 12 | L = 6; 55,862 logic cells from synthesis, 62,549 placed cells after the tree and repair, 858 of them spares, 24 of which release 1.3 uses | runs `synthesis_lanes`, `release_1_3` |
 | Accumulator loop in one cycle | RTL assertion, holds in every bench run; at SS every path into the accumulators has +95.3 ps or more | bench, run `release_1_2` |
 | Residual read to write-back at most 8 cycles | exactly 5 cycles, RTL assertion | bench |
 | Four neighbors within 4 ((24/L + 1) 816 + 64) cycles | 16,476 cycles against 16,576 at L = 6 (margin 100) | bench run `workload` |
-| Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.60%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `release_1_2` |
-| Power (no target) | 57.2 mW at TT on the workload, 38.5 mW of it in the SRAMs, 0.11 mW in the spare flops; estimate | run `release_1_2` |
-| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on every draw; 41 seeded draws of 62 windows on the release 1.2 GDS cover all 258 windows of the L; lvs clean | runs `release_1_2`, `drc_coverage` |
-| Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views`, with the routed DEF; each model within 0.21 ps optimistic and 0.83 ps pessimistic of flat timing; the abstract leaves the notch free | runs `release_1_2`, `handoff_views` |
-| Bit-exact against the reference model | every report, profile word read and residual summary in the bench runs; gate-level runs of the final netlist pass | bench, gatesim |
+| Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.60%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | runs `release_1_2`, `release_1_3` |
+| Power (no target) | 57.2 mW at TT on the workload, 38.5 mW of it in the SRAMs (57.19 mW in release 1.2, 57.20 in 1.3); estimate | run `release_1_3` |
+| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on every draw; on the release 1.3 GDS the default draw of each sign-off run and 16 of the 41 seeded draws, covering 221 of the 258 windows (open); release 1.2: 41 seeded draws cover all 258 windows of the L; lvs clean | runs `release_1_3`, `drc_coverage` |
+| Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views` (release 1.2) and `make eco-views` (1.3, into `build/eco/views/`), with the routed DEF; each model within 0.21 ps optimistic and 0.84 ps pessimistic of flat timing; the abstract leaves the notch free, and 1.3's equals 1.2's pin for pin | runs `release_1_3`, `handoff_views` |
+| Bit-exact against the reference model | every report, profile word read and residual summary in the bench runs; gate-level runs of the final netlist pass; the revision 1.3 bench checks ERRORS[5] in every read and ID 0x02 | bench, gatesim |
+| Metal-only change (release 1.3) | 0 cells added, removed, resized or moved; 57 nets rerouted, every other wire held; masks M2 to M7 and V1 to V6 remade; the changed netlist proved equal to the patched RTL | run `release_1_3` |
 
 ## Status
 
-The design is signed off at its targets and released as 1.2: `make signoff RELEASE=1` on a clean clone of
-commit 16d3d6b gave SIGNOFF PASS under the release bars, with nothing open, in both modes at SS, TT and FF, and the
-floorplan, scan shift, reset, equivalence, clock slew, spare, SLVT and view checks passed on the routed netlist
-and the hand-off views (run `release_1_2`). `signoff/pending` is empty. The hand-off views and the commands that
-build them are listed under Building and testing, and chip integration, with the use of the spare cells, is
-described in `doc/integration.rst`.
+The design is signed off at its targets at both levels and released as 1.3: `make signoff RELEASE=1` on a clean
+clone of commit b68bf51 gave SIGNOFF PASS under the release bars for release 1.2 as rebuilt and for the changed
+layout, with nothing open, in both modes at SS, TT and FF, and the project's own checks passed at both levels
+(run `release_1_3`). `signoff/pending` is empty. The hand-off views and the commands that build them are listed
+under Building and testing, and chip integration, with what release 1.3 changes, is described in
+`doc/integration.rst`.
 
 Closed:
 
-- The specification, the interface description, the design review table (R1 to R26, S1 to S5), the integration notes,
+- The specification, the interface description, the design review table (R1 to R26, S1 to S5, E1 to E4), the integration notes,
   the reference model and the full-size RTL: six lanes and nine SRAMs.
 - A self-checking testbench, written from the specification, passes; coverage passes and runs in CI; the
   default mutant draw catches 28 of 30 and 18 of 20, and its four survivors are answered (run
@@ -107,6 +112,13 @@ Closed:
   `7602b72c...`) and together cover all 258 windows that hold part of the L; `make drc-draws` passed end to end
   on the working build at that GDS. The seeds are those of release 1.1 less nine and six new ones, chosen again
   because the draw follows the layout (run `drc_coverage`).
+- Release 1.3, ERRORS[5] and ID 0x02 in metal: the patch to a copy of the RTL, the revision switch of the bench
+  and model with the held-start, clear, same-cycle clear and reset cases, 42 hand-chosen mutants of the new
+  lines all caught, the change stage from 24 spares with the other wiring held, the frozen check against the
+  release 1.2 DEF (0 cells added, removed, resized or moved, 57 nets rerouted), the changed netlist proved equal
+  to the synthesized patched RTL, the used-spare list read by the spare, floorplan and shift checks with its bad
+  inputs, the views remade with the abstract equal to release 1.2's, and the masks that differ measured on the two
+  GDS (design review E1 to E4, runs `eco_change`, `release_1_3`).
 - The second mutant draw's seven survivors are each proved to change nothing at the ports: four by `pdr`, three
   by lemmas of the unmutated design and a strengthened induction (`make mutant-proofs`, runs
   `bench_mutants_coverage`, `mutant_proofs_third`).
@@ -146,8 +158,22 @@ Open:
   committed (`runs/release_1_2.sha256`) and checked by `make check-release`. A change can start from a rebuild
   only where that check passes, so it still depends on the archived file if the tools drift.
 - The spares hold no flop with an asynchronous reset, the kind of the AHB front end's 25 flops; a fix there
-  uses a spare scan flop on the synchronized fabric reset. No metal-only change was tried on the released
-  database.
+  uses a spare scan flop on the synchronized fabric reset.
+- DRC on every window of the release 1.3 GDS: 16 of the 41 seeded draws of `make eco-drc-draws` have run, all
+  passing, and cover 221 of the 258 windows of the L; 37 windows have not yet passed a draw on this GDS, and the
+  other 25 seeds are still to run (run `drc_coverage`). The default draw passed in both sign-off runs.
+- After release 1.3, 834 spares are left and `bus0` has none of its four flops. The unused spares reach every
+  logic cell within 45 um for inverters, buffers and gates, but 12 logic cells, 4 `clk` registers and 48 `hclk`
+  registers of the bus strip's west end have their nearest spare flop of their clock 45 to 51.9 um away (run
+  `release_1_3`). The bound holds for the spares as inserted; a later change at the bus strip's west end takes
+  its flops from `bus1`.
+- The release 1.3 routed DEF is not committed either: it ships with the views of the change
+  (`build/eco/views/cli_rsrp_routed.def.gz`), and its SHA-256 and the GDS's are in `runs/release_1_3.sha256`,
+  checked by `make check-eco-release`.
+- The revision 1.3 bench places the cycle of a clear against a flag's set by repeating each bus transfer at the
+  same `hclk` to `clk` phase, and to place the last offered cycle it withdraws an offered tone before it
+  transfers, which the interface says a source does not do. It also requires ERRORS[5] to survive a clear
+  exactly as ERRORS[0] does, which is stricter than the interface's free order of a few cycles.
 
 There is one level, a flat macro, so flat timing across a hierarchy does not apply.
 
@@ -177,7 +203,8 @@ DEF, the floorplan and scan check, and the committed spare list against the buil
 no net stops the grid stage, an unconstrained endpoint fails the early run, and an illegal macro fails the
 floorplan check. Then come the equivalence proof of the placed netlist against the RTL, the scan shift
 simulation and the four-state reset check. Each of the project's own checks also runs on a bad input, where it
-must fail. It takes about 12 minutes on 8 threads.
+must fail. Release 1.3's lock, design, bench and coverage checks run on the patched RTL between the first two
+parts. It takes about 16 minutes on 8 threads.
 
     make signoff
 
@@ -185,8 +212,9 @@ rebuilds every stage from the RTL to the GDS (`build/final/cli_rsrp.gds`, from `
 `signoff run signoff/cli_rsrp.toml` in full, and then the floorplan, scan shift, reset and equivalence checks on
 the routed netlist, the hand-off views with their check, the spare check, the SLVT share, and `make check-clock-slew`, which reads the slew at
 every pin of both clock networks at SS, TT and FF in both modes against the constraints' 60 ps clock-path limit
-(with two damaged runs, `make check-clock-slew-bad`, that must fail). It fails if any part fails, and takes
-about 45 minutes on 8 threads. `RECORD=1` renews `runs/signoff.csv`. `RELEASE=1` applies the release bars, under which
+(with two damaged runs, `make check-clock-slew-bad`, that must fail). It then makes release 1.3's change and
+signs it off with its own checks (`make eco-signoff`, below). It fails if any part fails, and takes about two
+hours on 8 threads. `RECORD=1` renews `runs/signoff.csv`. `RELEASE=1` applies the release bars, under which
 nothing may be open and the figures must match the recorded ones, so the two go in separate runs. Single
 stages: `make place`, `make cts`, `make route` (with routed timing reports at SS, TT and FF on the extraction
 that sign-off makes), `make gds`, `make feed-points` (regenerates `signoff/feed_points.toml` from the grid) and
@@ -205,6 +233,9 @@ that sign-off makes), `make gds`, `make feed-points` (regenerates `signoff/feed_
 | the top's constraints for the models | `build/views/cli_rsrp_top.sdc` | `make views` |
 | routed DEF, the start of a metal-only change | `build/views/cli_rsrp_routed.def.gz` | `make views` |
 | spare cell list | `doc/spare_cells.tsv` | `make spare-list`, committed |
+| release 1.3: GDS, routed DEF | `build/eco/cli_rsrp_eco.gds`, `build/eco/views/cli_rsrp_routed.def.gz` | `make eco`, `make eco-views` |
+| release 1.3: the views as above | `build/eco/views/` | `make eco-views` |
+| list of used spares | `doc/spare_cells_used.tsv` | `make used-spare-list`, committed |
 | run records | `runs/` | committed |
 
 The integration notes (`doc/integration.rst`) describe how the modem places and times the copies.
@@ -230,6 +261,17 @@ netlist. `make check-release` compares the routed DEF and the GDS of a build wit
 (`runs/release_1_2.sha256` unless `RELEASE_HASHES` names another), and `make check-release-bad` requires the
 hashes of release 1.1 to fail. `make views` also writes the routed DEF, compressed, as
 `build/views/cli_rsrp_routed.def.gz`, from which a metal-only change starts.
+
+`make eco` makes release 1.3's change on the release 1.2 database: it checks the routed DEF and GDS against
+`runs/release_1_2.sha256`, runs the change stage (`eco/metal_change.tcl`), splices the changed nets into the
+released DEF (`build/eco/cli_rsrp_eco.def`), streams the GDS and reports routed timing at SS, TT and FF. `make
+eco-signoff` (part of `make signoff`) runs `signoff run signoff/cli_rsrp_eco.toml` and the change's own checks:
+the equivalence proof against the synthesized patched RTL (`build/eco/synth`), `make check-used-spare-list`,
+`check-eco-spares`, `check-eco-floorplan` and `check-eco-scan` with their bad inputs, `eco-reset`, `eco-views`
+(the views into `build/eco/views/` and their check), `eco-clock-slew`, `eco-report` (the new nets and paths at
+every corner and mode), `eco-masks` (the two GDS compared layer by layer) and `eco-mutants` (the new lines'
+mutants). `make used-spare-list` renews `doc/spare_cells_used.tsv`, `make check-eco-release` compares a build's
+changed layout with `runs/release_1_3.sha256`, and `make eco-drc-draws` runs the seeded drc draws on the 1.3 GDS.
 
 `make mutant-proofs` proves, one survivor at a time, that the survivors of both mutant draws change nothing at
 the ports, with the bound on the regenerated estimate, and requires each method to find its bad inputs
