@@ -373,6 +373,6 @@ What was not checked
 - The four-copy arrangement, the track alignment of mirrored copies and the FFT buffer in the notch were not
   placed or routed at the top; the notes above are derived from the block's views.
 - The static drop assumes the landings described; the modem's own grid drop was not computed.
-- drc ran on sampled windows of the release GDS: 41 passing seeded draws cover all 258 windows of about 10 um
-  that hold part of the L (run ``drc_coverage``). The deck judges the rules that stock blocks keep; lvs
-  ran on the whole block.
+- drc ran on sampled windows of each release GDS: on release 1.2's and on release 1.3's, 41 passing seeded
+  draws cover all 258 windows of about 10 um that hold part of the L (run ``drc_coverage``). The deck judges
+  the rules that stock blocks keep; lvs ran on the whole block.

@@ -301,18 +301,299 @@ Release 1.3
 Release 1.3 changes M2 to M7 and V1 to V6, so its GDS (SHA-256 ``617bb417...``, the same file from the working
 build and the clean clones of the record and release runs) needs draws of its own, and draws on the release 1.2
 GDS do not count. ``make eco-drc-draws`` runs the 41 seeds of ``make drc-draws`` on it through the same rule, with
-the changed layout's configuration. The draws ran in the working build two at a time on 3 cores each, beside the
-record and release runs, which slowed them to about 20 to 25 minutes a draw. By the time this record was
-written, 16 had run, and all passed (seeds 2, 4, 5, 6, 7, 10, 15, 18, 1019, 1111, 2004, 2011, 2014, 2024, 2027
-and 2037). Together they cover 221 of the 258 windows:
+the changed layout's configuration, into ``build/eco/drc``.
+
+All draws ran in the working build, whose GDS is that file (its SHA-256 was read again before the last 22
+draws started). The first 19 (seeds 2, 4, 5, 6, 7, 10, 15, 18, 21, 23, 1011, 1019, 1111, 2004, 2011, 2014,
+2024, 2027 and 2037) ran two at a time on 3 cores each, beside and after the record and release runs of release
+1.3; the other 22 ran when ``make -j4 eco-drc-draws DRC_CORES=3`` was started at commit 5ab61c0, which found
+the first 19 passed and up to date, ran the rest four at a time on 3 cores each, then made the count. Every draw
+passed, each with no marker outside the rule classes that stock blocks break too (13 to 16 classes a draw,
+29,201 to 32,823 markers, which the command notes and does not judge). Times are as the draws ran, 852 to
+1,725 s.
+
+The draw follows the layout a little, but the change moved it only once: compared window by window with the
+count of release 1.2's draws, 40 of the 41 seeds place the same windows on the 1.3 GDS, and seed 32 places
+(1, 0) where on release 1.2 it placed (0, 11), which other seeds cover. The table gives the windows of the L
+that each draw placed, in the order of the seed list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Verdict, time on 3 cores
+     - Stock markers (not judged)
+     - Windows of the L placed
+     - New
+     - Covered so far
+   * - 2
+     - PASS, 1358 s
+     - 30,609
+     - 62
+     - 62
+     - 62
+   * - 4
+     - PASS, 1024 s
+     - 29,471
+     - 61
+     - 46
+     - 108
+   * - 5
+     - PASS, 1082 s
+     - 30,854
+     - 62
+     - 29
+     - 137
+   * - 6
+     - PASS, 1376 s
+     - 30,426
+     - 62
+     - 15
+     - 152
+   * - 7
+     - PASS, 1380 s
+     - 29,702
+     - 62
+     - 15
+     - 167
+   * - 10
+     - PASS, 1356 s
+     - 30,656
+     - 62
+     - 14
+     - 181
+   * - 15
+     - PASS, 1504 s
+     - 32,581
+     - 62
+     - 9
+     - 190
+   * - 18
+     - PASS, 1488 s
+     - 29,694
+     - 62
+     - 5
+     - 195
+   * - 21
+     - PASS, 1114 s
+     - 30,805
+     - 61
+     - 8
+     - 203
+   * - 23
+     - PASS, 1148 s
+     - 31,096
+     - 62
+     - 5
+     - 208
+   * - 24
+     - PASS, 853 s
+     - 31,476
+     - 61
+     - 2
+     - 210
+   * - 32
+     - PASS, 872 s
+     - 30,983
+     - 62
+     - 5
+     - 215
+   * - 36
+     - PASS, 852 s
+     - 30,730
+     - 62
+     - 4
+     - 219
+   * - 37
+     - PASS, 913 s
+     - 31,326
+     - 62
+     - 3
+     - 222
+   * - 39
+     - PASS, 954 s
+     - 31,412
+     - 62
+     - 3
+     - 225
+   * - 42
+     - PASS, 958 s
+     - 30,202
+     - 62
+     - 3
+     - 228
+   * - 43
+     - PASS, 957 s
+     - 29,714
+     - 62
+     - 2
+     - 230
+   * - 44
+     - PASS, 964 s
+     - 30,628
+     - 62
+     - 1
+     - 231
+   * - 45
+     - PASS, 929 s
+     - 29,367
+     - 62
+     - 2
+     - 233
+   * - 48
+     - PASS, 907 s
+     - 29,289
+     - 62
+     - 3
+     - 236
+   * - 51
+     - PASS, 942 s
+     - 31,298
+     - 62
+     - 1
+     - 237
+   * - 52
+     - PASS, 948 s
+     - 30,468
+     - 62
+     - 1
+     - 238
+   * - 78
+     - PASS, 954 s
+     - 31,914
+     - 62
+     - 1
+     - 239
+   * - 81
+     - PASS, 932 s
+     - 29,752
+     - 62
+     - 1
+     - 240
+   * - 88
+     - PASS, 984 s
+     - 31,828
+     - 61
+     - 1
+     - 241
+   * - 89
+     - PASS, 1002 s
+     - 31,308
+     - 62
+     - 1
+     - 242
+   * - 90
+     - PASS, 1030 s
+     - 30,795
+     - 62
+     - 1
+     - 243
+   * - 103
+     - PASS, 1014 s
+     - 31,071
+     - 62
+     - 1
+     - 244
+   * - 104
+     - PASS, 1021 s
+     - 29,937
+     - 62
+     - 1
+     - 245
+   * - 181
+     - PASS, 1005 s
+     - 30,626
+     - 62
+     - 1
+     - 246
+   * - 187
+     - PASS, 906 s
+     - 29,201
+     - 62
+     - 2
+     - 248
+   * - 201
+     - PASS, 951 s
+     - 30,705
+     - 62
+     - 1
+     - 249
+   * - 1011
+     - PASS, 1156 s
+     - 29,695
+     - 62
+     - 1
+     - 250
+   * - 1019
+     - PASS, 1366 s
+     - 29,882
+     - 62
+     - 1
+     - 251
+   * - 1111
+     - PASS, 1725 s
+     - 30,035
+     - 62
+     - 1
+     - 252
+   * - 2004
+     - PASS, 1261 s
+     - 30,545
+     - 62
+     - 1
+     - 253
+   * - 2011
+     - PASS, 1456 s
+     - 29,533
+     - 62
+     - 1
+     - 254
+   * - 2014
+     - PASS, 1233 s
+     - 31,687
+     - 62
+     - 1
+     - 255
+   * - 2024
+     - PASS, 1146 s
+     - 31,095
+     - 62
+     - 1
+     - 256
+   * - 2027
+     - PASS, 999 s
+     - 29,650
+     - 62
+     - 1
+     - 257
+   * - 2037
+     - PASS, 1435 s
+     - 32,823
+     - 62
+     - 1
+     - 258
+
+The count that ``make eco-drc-draws`` makes at its end, ``scripts/drc_windows.py --jobs 3 --require-all`` on
+the 41 seeded draws (the default draws of the sign-off runs are not in it), exited 0:
 
 .. code-block:: text
 
-   windows drawn together: 221 of the L's 258 (86%), 306 in the bounding box; 1 clips unplaced
-   windows of the L not drawn or unplaced: 37: [(0, 16), (1, 17), (3, 11), (3, 12), (3, 13), (3, 17), ...
+   build/eco/drc/seed4/drc: 62 windows, 1 unplaced: window61.gds (32 short shapes, at (12, 9) with another clip)
+   build/eco/drc/seed21/drc: 62 windows, 1 unplaced: window61.gds (32 short shapes, as near to (14, 9) as to (15, 9))
+   build/eco/drc/seed24/drc: 62 windows, 1 unplaced: window61.gds (32 short shapes, at (15, 9) with another clip)
+   build/eco/drc/seed88/drc: 62 windows, 1 unplaced: window61.gds (32 short shapes, as near to (14, 9) as to (15, 9))
+   windows drawn together: 258 of the L's 258 (100%), 306 in the bounding box; 4 clips unplaced
+   windows of the L not drawn or unplaced: 0
 
-The other 25 seeds had not run, so 37 windows of the L have not yet passed a draw on the release 1.3 GDS, and
-``make eco-drc-draws`` has not yet run end to end. This stays open.
+Before it, the same count on seed 4 alone failed, as the target requires:
+
+.. code-block:: text
+
+   FAIL: 197 windows of the L are not covered
+
+So every window of the L has passed the deck in at least one draw on the release 1.3 GDS, and ``make
+eco-drc-draws`` ran end to end. The four unplaced clips each hold one cell and nothing else, and count for no
+window.
 
 
 Release 1.1

@@ -169,8 +169,9 @@ left is a figure only. The abstract equals release 1.2's pin for pin, and one wi
 Not done in these runs
 ----------------------
 
-- drc ran on the default draw of 62 windows in each sign-off run, and passed. Of the 41 seeded draws on the 1.3
-  GDS, 16 ran on the working build and passed; they cover 221 of the 258 windows of the L, and the other 25 are
-  still to run (run ``drc_coverage``).
+- drc ran on the default draw of 62 windows in each sign-off run, and passed. The 41 seeded draws of ``make
+  eco-drc-draws`` ran on the working build's GDS, the same file as these runs', not in the clean clones. All
+  passed, and together they cover all 258 windows of the L; 16 had run when this record was first written, and
+  the target ran end to end at commit 5ab61c0 (run ``drc_coverage``, section Release 1.3).
 - A metal-only change on a database from another tool version was not tried: the change starts only from a
   rebuild that matches the release hashes.

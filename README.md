@@ -74,7 +74,7 @@ rebuilt in this pass.
 | Four neighbors within 4 ((24/L + 1) 816 + 64) cycles | 16,476 cycles against 16,576 at L = 6 (margin 100) | bench run `workload` |
 | Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.60%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | runs `release_1_2`, `release_1_3` |
 | Power (no target) | 57.2 mW at TT on the workload, 38.5 mW of it in the SRAMs (57.19 mW in release 1.2, 57.20 in 1.3); estimate | run `release_1_3` |
-| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on every draw; on the release 1.3 GDS the default draw of each sign-off run and 16 of the 41 seeded draws, covering 221 of the 258 windows (open); release 1.2: 41 seeded draws cover all 258 windows of the L; lvs clean | runs `release_1_3`, `drc_coverage` |
+| DRC (no class of error beyond a stock block's) and LVS | drc 0 markers on every draw; release 1.3: the 41 seeded draws of `make eco-drc-draws` cover all 258 windows of the L (commit 5ab61c0, working build at the release GDS), as 41 did on release 1.2; lvs clean | runs `release_1_3`, `drc_coverage` |
 | Hand-off: GDS, LEF, Liberty for each corner, netlist, SDC | built by `make views` (release 1.2) and `make eco-views` (1.3, into `build/eco/views/`), with the routed DEF; each model within 0.21 ps optimistic and 0.84 ps pessimistic of flat timing; the abstract leaves the notch free, and 1.3's equals 1.2's pin for pin | runs `release_1_3`, `handoff_views` |
 | Bit-exact against the reference model | every report, profile word read and residual summary in the bench runs; gate-level runs of the final netlist pass; the revision 1.3 bench checks ERRORS[5] in every read and ID 0x02 | bench, gatesim |
 | Metal-only change (release 1.3) | 0 cells added, removed, resized or moved; 57 nets rerouted, every other wire held; masks M2 to M7 and V1 to V6 remade; the changed netlist proved equal to the patched RTL | run `release_1_3` |
@@ -119,6 +119,10 @@ Closed:
   to the synthesized patched RTL, the used-spare list read by the spare, floorplan and shift checks with its bad
   inputs, the views remade with the abstract equal to release 1.2's, and the masks that differ measured on the two
   GDS (design review E1 to E4, runs `eco_change`, `release_1_3`).
+- DRC on every window of the L of the release 1.3 GDS (SHA-256 `617bb417...`): the 41 seeds of `make
+  eco-drc-draws` each pass on it and together cover all 258 windows; the target ran end to end at commit 5ab61c0
+  in the working build. Seed 32 drew one window other than on release 1.2, the other 40 the same (run
+  `drc_coverage`).
 - The second mutant draw's seven survivors are each proved to change nothing at the ports: four by `pdr`, three
   by lemmas of the unmutated design and a strengthened induction (`make mutant-proofs`, runs
   `bench_mutants_coverage`, `mutant_proofs_third`).
@@ -159,9 +163,6 @@ Open:
   only where that check passes, so it still depends on the archived file if the tools drift.
 - The spares hold no flop with an asynchronous reset, the kind of the AHB front end's 25 flops; a fix there
   uses a spare scan flop on the synchronized fabric reset.
-- DRC on every window of the release 1.3 GDS: 16 of the 41 seeded draws of `make eco-drc-draws` have run, all
-  passing, and cover 221 of the 258 windows of the L; 37 windows have not yet passed a draw on this GDS, and the
-  other 25 seeds are still to run (run `drc_coverage`). The default draw passed in both sign-off runs.
 - After release 1.3, 834 spares are left and `bus0` has none of its four flops. The unused spares reach every
   logic cell within 45 um for inverters, buffers and gates, but 12 logic cells, 4 `clk` registers and 48 `hclk`
   registers of the bus strip's west end have their nearest spare flop of their clock 45 to 51.9 um away (run
