@@ -142,11 +142,12 @@ Project checks
 --------------
 
 Every own check of both levels passed in the record run, each bad input failing for its reason. For the changed
-layout (first lines):
+layout, the equivalence checker proved the changed netlist equal to the synthesized patched RTL, strictly and
+register by register with ``scan_en`` held at 0 (its verdict line is in ``tools/logs/eco_equivalence.txt``).
+The other checks' first lines:
 
 .. code-block:: text
 
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode strict, register by register ... scan_en=0
     PASS used: 24 used spares connected, their outputs read, 5 flops in chains 2, 12, 15, 15, 15 ...
     reach left: 834 unused spares, worst flop 46.06 um, inv buf 40.18 um, two input 37.83 um, complex
         38.48 um, clk registers 46.06 um, hclk registers 51.89 um; flop, clk registers, hclk registers over 45 um
