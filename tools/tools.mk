@@ -42,3 +42,12 @@ equivalence = THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) "$(SLOW_LIB
 # environment VARIABLES, logged as FOLDER/NAME.log.
 router_session = env $(4) FLOW_SCRIPT=$(3) $(PIN) $(LAYPNR) -threads $(THREADS) -exit tools/session.tcl \
     > $(1)/$(2).log 2>&1 || { tail -30 $(1)/$(2).log; exit 1; }; tools/check_log.sh $(1)/$(2).log
+
+# $(call log_cases,FOLDER): check_log.sh on two made-up logs, a constraint that matches nothing and violations
+# that the router leaves out of its report, each of which it must fail.
+log_cases = mkdir -p $(1); \
+    echo '[WARNING STA-0363] pin u_missing/A not found.' > $(1)/unmatched.log; \
+    echo '[WARNING DRT-9916] 67 violation(s) of 2 kind(s) are not counted.' > $(1)/uncounted.log; \
+    for case in unmatched uncounted; do \
+        if tools/check_log.sh $(1)/$$case.log > /dev/null; then echo "check_log.sh passed $$case.log"; exit 1; fi; \
+    done; echo "check_log.sh failed both bad logs"
