@@ -12,7 +12,7 @@ SYNTH := $(BUILD)/synth
 PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route gds views check-release check-release-bad check-views check-views-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
+.PHONY: synth floorplan place cts route gds views check-release check-release-bad check-views check-views-bad check-top-access check-top-access-bad check-log-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
     picture mutant-proofs short-reset eco-rtl eco eco-report eco-views eco-clock-slew eco-reset eco-signoff eco-signoff-checks eco-masks check-eco-release eco-drc-draws FORCE
 .DELETE_ON_ERROR:
 
@@ -204,6 +204,51 @@ check-views-bad: views $(CHECKS)/views_flat_ss.tsv
 	@$(call view_case,views_bad_pin_moved,^FAIL abstract_shapes: .*tone_data\[0\])
 	@$(call view_case,views_bad_supply,^FAIL abstract_supply: .*VSS missing)
 	@$(call view_case,views_bad_access,^FAIL abstract_access: ([0-9]+) of \1 pins)
+
+# PIN ACCESS AT A TOP
+# A trial top routes every signal pin of the abstract: the block at (10.8, 10.8) um in a die of 194.4 um, one
+# BUFx2 for each pin just outside the pin's edge (in the notch for the tone pins) on a net with it, M2 to M7.
+# scripts/check_top_access.py traces each net in the routed DEF against the LEF shapes and reads the router's
+# report. The check must fail on an abstract with tone_data[5] under an M4 obstruction, and on a routed top with
+# the wiring of rpt_data[5] taken out. Not part of CI or sign-off; each route takes a few seconds on four threads.
+TOP_ACCESS := $(BUILD)/top_access
+TOP_ACCESS_LEFS := --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    --cells $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# $(call top_access_route,FOLDER,ABSTRACT): the trial top with ABSTRACT, routed in FOLDER.
+top_access_route = mkdir -p $(1); rm -f $(1)/top_access.def $(1)/top_access_drc.rpt; \
+    $(call router_session,$(1),top_access,scripts/top_access.tcl,ABSTRACT=$(2) OUT_DIR=$(1))
+
+# $(call top_access_check,FOLDER,ABSTRACT,OPTIONS): the check on the routed top in FOLDER, its lines in
+# FOLDER/check.txt.
+top_access_check = python3 scripts/check_top_access.py --def $(1)/top_access.def --abstract $(2) \
+    --report $(1)/top_access_drc.rpt $(TOP_ACCESS_LEFS) $(3) > $(1)/check.txt
+
+# $(call top_access_case,CASE,ABSTRACT,REASON): the check on the bad input in $(TOP_ACCESS)/CASE, which must fail
+# with a line that matches REASON.
+top_access_case = $(call top_access_check,$(TOP_ACCESS)/$(1),$(2)) && { echo "$(1): the check passed"; exit 1; }; \
+    grep -E '^FAIL' $(TOP_ACCESS)/$(1)/check.txt | sed 's/^/$(1) /'; \
+    grep -q -E '$(3)' $(TOP_ACCESS)/$(1)/check.txt || { echo "$(1): no failure for its reason"; exit 1; }
+
+check-top-access: private THREADS := 4
+check-top-access: $(VIEWS)/cli_rsrp.lef
+	@$(call top_access_route,$(TOP_ACCESS),$<)
+	@$(call top_access_check,$(TOP_ACCESS),$<,--table $(TOP_ACCESS)/pins.tsv); status=$$?; \
+	    cat $(TOP_ACCESS)/check.txt; test $$status -eq 0 && grep -q '^top access: PASS$$' $(TOP_ACCESS)/check.txt
+
+check-top-access-bad: private THREADS := 4
+check-top-access-bad: $(VIEWS)/cli_rsrp.lef
+	@mkdir -p $(TOP_ACCESS)/covered $(TOP_ACCESS)/unrouted
+	sed -f tests/cases/top_access_covered.sed $< > $(TOP_ACCESS)/covered/cli_rsrp.lef
+	@$(call top_access_route,$(TOP_ACCESS)/covered,$(TOP_ACCESS)/covered/cli_rsrp.lef)
+	@$(call top_access_case,covered,$(TOP_ACCESS)/covered/cli_rsrp.lef,^FAIL shorts: 1 of .*; tone_data\[5\] on M4 with obstruction)
+	sed -f tests/cases/top_access_unrouted.sed $(TOP_ACCESS)/covered/top_access.def > $(TOP_ACCESS)/unrouted/top_access.def
+	cp $(TOP_ACCESS)/covered/top_access_drc.rpt $(TOP_ACCESS)/unrouted/
+	@$(call top_access_case,unrouted,$<,^FAIL wiring: 225 of 226 .*; no wire: rpt_data\[5\]$$)
+
+# The log check that every synthesis and router step passes must fail on a bad log of each kind it looks for.
+check-log-bad:
+	@$(call log_cases,$(CHECKS)/log_cases)
 
 # CLOCK TREE SLEW
 # The slew at every pin of both clock networks, at SS, TT and FF in both modes, on the final netlist and its
@@ -751,6 +796,7 @@ eco-signoff-checks: $(ECO)/rtl/.patched
 	    cat $(ECO_CHECKS)/signoff.txt; test $$status -eq 0 && ! grep -q 'SIGNOFF FAIL' $(ECO_CHECKS)/signoff.txt
 
 ci:
+	$(MAKE) check-log-bad
 	$(MAKE) signoff-checks
 	$(MAKE) eco-signoff-checks
 	$(MAKE) ci-flow

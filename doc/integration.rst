@@ -72,6 +72,10 @@ rectangles (0, 0) to (163.566, 93.69) and (0, 93.69) to (98.118, 170.1), and lea
 pin they leave the pin's layer and the layer above it clear by that layer's pitch or widest spacing rule,
 whichever is larger (0.072 um on M4 to M7, 1 um on M8 and M9), so that the top's router can reach the pin. A
 router that took a pin under an obstruction found no access point for it in a trial top (run ``handoff_views``).
+In a second trial top, with one cell at each of the 226 signal pins, every pin was reached on its own layer
+from outside the L, with no violation (run ``top_access``). In that trial a pin covered by an added M4
+obstruction was still routed, onto the obstruction, and the router reported no violation, so a top that
+edits or replaces the abstract must check its pin clearances by other means than the router's report.
 
 The kit's technology LEF has no OVERLAP layer, so the top cannot tell its placer that the notch is free by the
 usual means. In the trial top, the placement check flagged the buffers in the notch as overlapping the block.
@@ -371,7 +375,8 @@ What was not checked
 - The SRAMs are abstract views: their timing (typical only, with a 10% derate), power and layout are stand-ins,
   and the GDS carries them as empty cells.
 - The four-copy arrangement, the track alignment of mirrored copies and the FFT buffer in the notch were not
-  placed or routed at the top; the notes above are derived from the block's views.
+  placed or routed at the top; the notes above are derived from the block's views. One R0 copy at (10.8,
+  10.8) um with a cell at every signal pin routed without violations (run ``top_access``).
 - The static drop assumes the landings described; the modem's own grid drop was not computed.
 - drc ran on sampled windows of each release GDS: on release 1.2's and on release 1.3's, 41 passing seeded
   draws cover all 258 windows of about 10 um that hold part of the L (run ``drc_coverage``). The deck judges

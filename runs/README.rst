@@ -269,3 +269,11 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 
      - 
      - 32 to 34 edges match at the ports; a pulse spanning no edge differs at 10 of 508 offsets
+   * - `top_access <top_access.rst>`_, working build, make check-top-access
+     - trial top with a cell at every signal pin of the release 1.2 abstract
+     - 
+     - 
+     - 
+     - 0
+     - 0 router violations; 226 of 226 nets connected, no shorts; a covered pin and an unrouted net fail
+     - 

@@ -188,8 +188,8 @@ The reset copy is the writer's own model, and the access copy is the writer's ow
 on the notch on all 20 layers. A missing LEF pin also drops that pin's port times, since the wrapper is linked
 with the abstract read.
 
-Not checked: pin access of the other 224 pins at a top (the trial routed two tone pins, and a south-edge pin
-once with an earlier cut of the abstract); the top's supply grid landing on the M9 straps through Pad; the recovery
+Not checked here: pin access of the other 224 pins at a top (the trial routed two tone pins, and a south-edge
+pin once with an earlier cut of the abstract), since routed for all 226 pins (run ``top_access``); the top's supply grid landing on the M9 straps through Pad; the recovery
 arcs as clocked checks at a top, where they leave out the block's clock latency and so ask the reset to
 arrive earlier than needed; any reader of the models and the abstract other than OpenROAD's. The models
 state no removal, since the block's constraints cut hold from both resets. The 1 ns bound at a top counts the
