@@ -206,23 +206,51 @@ check-views-bad: views $(CHECKS)/views_flat_ss.tsv
 	@$(call view_case,views_bad_access,^FAIL abstract_access: ([0-9]+) of \1 pins)
 
 # PIN ACCESS AT A TOP
-# A trial top routes every signal pin of the abstract: the block at (10.8, 10.8) um in a die of 194.4 um, one
-# BUFx2 for each pin just outside the pin's edge (in the notch for the tone pins) on a net with it, M2 to M7.
-# scripts/check_top_access.py traces each net in the routed DEF against the LEF shapes and reads the router's
-# report. The check must fail on an abstract with tone_data[5] under an M4 obstruction, and on a routed top with
-# the wiring of rpt_data[5] taken out. Not part of CI or sign-off; each route takes a few seconds on four threads.
+# A trial top routes every signal pin of the abstract: one BUFx2 for each pin just outside the edge that the pin
+# faces (in the notch for the tone pins) on a net with it, M2 to M7, in a die that leaves 10.8 um around the
+# block. The block is routed alone in each of the four orientations that the integration notes allow, and as
+# four copies around a shared pocket. scripts/check_top_access.py traces each net in the routed DEF against the
+# LEF shapes, holds each pin's centre to the top's tracks and reads the router's report. The check must fail on
+# an abstract with tone_data[5] under an M4 obstruction, on a routed top with the wiring of rpt_data[5] taken
+# out, and on a routed MY top whose DEF names the block R0. Not part of CI or sign-off; each route takes a few
+# seconds on four threads.
 TOP_ACCESS := $(BUILD)/top_access
 TOP_ACCESS_LEFS := --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     --cells $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
-# $(call top_access_route,FOLDER,ABSTRACT): the trial top with ABSTRACT, routed in FOLDER.
-top_access_route = mkdir -p $(1); rm -f $(1)/top_access.def $(1)/top_access_drc.rpt; \
-    $(call router_session,$(1),top_access,scripts/top_access.tcl,ABSTRACT=$(2) OUT_DIR=$(1))
+# Each top lists its copies as instance, orientation and origin (lower-left corner in um). Origins on the
+# 10.8 um grid put R0 pins on the M4 and M5 tracks. A mirrored copy's pins lie 0.018 um (MY, in x) or 0.024 um
+# (MX, in y) past a multiple of 0.048 um from its origin in place of 0.012 um, so its origin sits 0.006 um west
+# or 0.012 um south of the grid. In the four-copy top the north copies abut the south ones. The east copies
+# stand 3.036 um off the west ones: abutted, their pins would miss the tracks by 0.012 um, and a gap below 3 um
+# breaks the Pad spacing between the two copies' obstructions.
+TOP_ACCESS_TOPS := r0 my mx r180 four
+top_access_r0 := u_block R0 10.8 10.8
+top_access_my := u_block MY 10.794 10.8
+top_access_mx := u_block MX 10.8 10.788
+top_access_r180 := u_block R180 10.794 10.788
+top_access_four := u_sw R0 10.8 10.8 u_se MY 177.402 10.8 u_nw MX 10.8 180.9 u_ne R180 177.402 180.9
 
-# $(call top_access_check,FOLDER,ABSTRACT,OPTIONS): the check on the routed top in FOLDER, its lines in
-# FOLDER/check.txt.
+# $(call top_access_route,FOLDER,ABSTRACT,COPIES): the trial top with ABSTRACT and COPIES (one R0 copy at
+# (10.8, 10.8) um when empty), routed in FOLDER.
+top_access_route = mkdir -p $(1); rm -f $(1)/top_access.def $(1)/top_access_drc.rpt; \
+    $(call router_session,$(1),top_access,scripts/top_access.tcl,ABSTRACT=$(2) OUT_DIR=$(1) \
+    $(if $(3),BLOCKS='$(3)'))
+
+# $(call top_access_check,FOLDER,ABSTRACT,OPTIONS,NAME): the check on the routed top in FOLDER, its lines in
+# FOLDER/NAME.txt (check.txt when NAME is empty).
 top_access_check = python3 scripts/check_top_access.py --def $(1)/top_access.def --abstract $(2) \
-    --report $(1)/top_access_drc.rpt $(TOP_ACCESS_LEFS) $(3) > $(1)/check.txt
+    --report $(1)/top_access_drc.rpt $(TOP_ACCESS_LEFS) $(3) > $(1)/$(or $(4),check).txt
+
+# $(call top_access_top,TOP,ABSTRACT): the route of one top in $(TOP_ACCESS)/TOP and the check of each copy in it,
+# the lines shown with the top's and the copy's names. A failed route stops the recipe, a failed check sets
+# status.
+top_access_top = $(call top_access_route,$(TOP_ACCESS)/$(1),$(2),$(top_access_$(1))) || exit 1; \
+    $(foreach copy,$(filter u_%,$(top_access_$(1))), \
+    $(call top_access_check,$(TOP_ACCESS)/$(1),$(2),--block $(copy) --table $(TOP_ACCESS)/$(1)/pins_$(copy).tsv,check_$(copy)); \
+    result=$$?; \
+    sed 's/^/$(1) $(copy) /' $(TOP_ACCESS)/$(1)/check_$(copy).txt; \
+    test $$result -eq 0 && grep -q '^top access: PASS$$' $(TOP_ACCESS)/$(1)/check_$(copy).txt || status=1;)
 
 # $(call top_access_case,CASE,ABSTRACT,REASON): the check on the bad input in $(TOP_ACCESS)/CASE, which must fail
 # with a line that matches REASON.
@@ -232,9 +260,7 @@ top_access_case = $(call top_access_check,$(TOP_ACCESS)/$(1),$(2)) && { echo "$(
 
 check-top-access: private THREADS := 4
 check-top-access: $(VIEWS)/cli_rsrp.lef
-	@$(call top_access_route,$(TOP_ACCESS),$<)
-	@$(call top_access_check,$(TOP_ACCESS),$<,--table $(TOP_ACCESS)/pins.tsv); status=$$?; \
-	    cat $(TOP_ACCESS)/check.txt; test $$status -eq 0 && grep -q '^top access: PASS$$' $(TOP_ACCESS)/check.txt
+	@status=0; $(foreach top,$(TOP_ACCESS_TOPS),$(call top_access_top,$(top),$<)) exit $$status
 
 check-top-access-bad: private THREADS := 4
 check-top-access-bad: $(VIEWS)/cli_rsrp.lef
@@ -245,6 +271,10 @@ check-top-access-bad: $(VIEWS)/cli_rsrp.lef
 	sed -f tests/cases/top_access_unrouted.sed $(TOP_ACCESS)/covered/top_access.def > $(TOP_ACCESS)/unrouted/top_access.def
 	cp $(TOP_ACCESS)/covered/top_access_drc.rpt $(TOP_ACCESS)/unrouted/
 	@$(call top_access_case,unrouted,$<,^FAIL wiring: 225 of 226 .*; no wire: rpt_data\[5\]$$)
+	@$(call top_access_route,$(TOP_ACCESS)/turned,$<,$(top_access_my))
+	sed -i -f tests/cases/top_access_turned.sed $(TOP_ACCESS)/turned/top_access.def
+	@$(call top_access_case,turned,$<,^FAIL tracks: 102 of 226 .*M5, 0.006 um off)
+	@grep -q -E '^FAIL wiring: 0 of 226 ' $(TOP_ACCESS)/turned/check.txt || { echo "turned: wiring not failed"; exit 1; }
 
 # The log check that every synthesis and router step passes must fail on a bad log of each kind it looks for.
 check-log-bad:

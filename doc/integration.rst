@@ -72,8 +72,9 @@ rectangles (0, 0) to (163.566, 93.69) and (0, 93.69) to (98.118, 170.1), and lea
 pin they leave the pin's layer and the layer above it clear by that layer's pitch or widest spacing rule,
 whichever is larger (0.072 um on M4 to M7, 1 um on M8 and M9), so that the top's router can reach the pin. A
 router that took a pin under an obstruction found no access point for it in a trial top (run ``handoff_views``).
-In a second trial top, with one cell at each of the 226 signal pins, every pin was reached on its own layer
-from outside the L, with no violation (run ``top_access``). In that trial a pin covered by an added M4
+In later trial tops, with one cell at each of the 226 signal pins, every pin was reached on its own layer
+from outside the L, with no violation, for one copy in each of the four orientations below and for four
+copies around one pocket (run ``top_access``). In that trial a pin covered by an added M4
 obstruction was still routed, onto the obstruction, and the router reported no violation, so a top that
 edits or replaces the abstract must check its pin clearances by other means than the router's report.
 
@@ -111,15 +112,25 @@ centre:
      - R180 (S)
      - south-west corner
 
-The four notches then form one pocket of 130.9 x 152.8 um at the centre, and each copy's tone pins face into it.
-Only these four orientations keep the pins on their preferred layers: a turn of 90 degrees would put the M4 pins
-on a horizontal edge.
+The north copies abut the south ones. The east copies must stand off the west ones by 0.012 um plus a multiple
+of 0.048 um, so that their pins meet the same M5 tracks, and by at least 3 um, the technology LEF's Pad spacing
+between the two copies' obstructions. The smallest such gap is 3.036 um, and the four notches then form one
+pocket of 133.932 x 152.82 um at the centre, with each copy's tone pins facing into it. Abutted in x, the east
+copies' M5 pins miss the tracks by 0.012 um: in a trial top the router found no access point for 28 of them on
+each east copy, and a gap of 0.012 um left 20 spacing violations between the copies' obstructions (run
+``top_access``). Only these four orientations keep the pins on their preferred layers: a turn of 90 degrees
+would put the M4 pins on a horizontal edge. The abstract states no ``SYMMETRY``. The trial tops placed the
+mirrored copies as FIXED, which the router accepted; a placer or placement check that holds a macro to its LEF
+symmetry was not tried, and may need ``SYMMETRY X Y`` added in the top's copy of the abstract.
 
 The signal pins sit on the M4 and M5 track grid counted from the block's origin, with centres at 0.012 um plus
 a multiple of 0.048 um. A mirrored copy carries that grid mirrored, so its pins fall at 0.018 um (MY, in x) or
 0.024 um (MX, in y) plus a multiple of 0.048 um from its own origin. The top must place each copy at an origin
-that brings its pins onto the top's tracks. In the trial top, an origin on a 10.8 um grid, a multiple of the
-track pitch and of the site and row grid, served for R0.
+that brings its pins onto the top's tracks. In the trial tops, an origin on a 10.8 um grid, a multiple of the
+track pitch and of the site and row grid, served for R0, and the mirrored copies took that grid less the
+difference from 0.012 um: MY at (10.794, 10.8) um, MX at (10.8, 10.788) um and R180, both together, at (10.794,
+10.788) um. An MY or MX copy at the R0 origin left the router without an access point for 28 or 49 pins (run
+``top_access``).
 
 Pins
 ----
@@ -374,9 +385,10 @@ What was not checked
 
 - The SRAMs are abstract views: their timing (typical only, with a 10% derate), power and layout are stand-ins,
   and the GDS carries them as empty cells.
-- The four-copy arrangement, the track alignment of mirrored copies and the FFT buffer in the notch were not
-  placed or routed at the top; the notes above are derived from the block's views. One R0 copy at (10.8,
-  10.8) um with a cell at every signal pin routed without violations (run ``top_access``).
+- The FFT buffer in the notch was not placed or routed at the top, and the notes above are otherwise derived
+  from the block's views. Trial tops with a cell at every signal pin routed without violations for one copy
+  in each of R0, MY, MX and R180 and for four copies around one pocket; supply landing, timing and a
+  congested top were not tried there (run ``top_access``).
 - The static drop assumes the landings described; the modem's own grid drop was not computed.
 - drc ran on sampled windows of each release GDS: on release 1.2's and on release 1.3's, 41 passing seeded
   draws cover all 258 windows of about 10 um that hold part of the L (run ``drc_coverage``). The deck judges

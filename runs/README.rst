@@ -270,10 +270,13 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 
      - 32 to 34 edges match at the ports; a pulse spanning no edge differs at 10 of 508 offsets
    * - `top_access <top_access.rst>`_, working build, make check-top-access
-     - trial top with a cell at every signal pin of the release 1.2 abstract
+     - trial tops with a cell at every signal pin of the release 1.2 abstract: one copy in each of R0, MY, MX and
+       R180, and four copies around a shared pocket
      - 
      - 
      - 
      - 0
-     - 0 router violations; 226 of 226 nets connected, no shorts; a covered pin and an unrouted net fail
+     - 0 router violations in all five tops; every net connected, every pin on the top's tracks, no shorts;
+       abutted east copies miss the M5 tracks by 0.012 um; a covered pin, an unrouted net and a mis-oriented
+       copy fail
      - 

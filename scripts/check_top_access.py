@@ -68,7 +68,8 @@ def read_lef(path, scale, layers, vias, macros):
             body = words[index + 2:end - 2]
             kind = body[body.index("TYPE") + 1] if "TYPE" in body else None
             width = round(float(body[body.index("WIDTH") + 1]) * scale) if "WIDTH" in body else None
-            layers[name] = (kind, width, len(layers))
+            direction = body[body.index("DIRECTION") + 1] if "DIRECTION" in body else None
+            layers[name] = (kind, width, direction)
             index = end
         elif word == "VIA":
             name = words[index + 1]
@@ -140,10 +141,11 @@ def place(rect, location, orient, size):
 
 
 def read_def(path):
-    """Components, and each net's connections and routed shapes."""
+    """Components, tracks, and each net's connections and routed shapes."""
     words = tokens(path)
     scale = None
     components = {}
+    tracks = collections.defaultdict(list)
     nets = {}
     index = 0
     while index < len(words):
@@ -151,6 +153,14 @@ def read_def(path):
         if word == "UNITS":
             scale = int(words[index + 3])
             index = skip_statement(words, index)
+        elif word == "TRACKS":
+            end = words.index(";", index)
+            statement = words[index:end]
+            if statement[3] != "DO" or statement[5] != "STEP" or "LAYER" not in statement:
+                raise Unparsed(f"TRACKS statement {' '.join(statement)}")
+            for layer in statement[statement.index("LAYER") + 1:]:
+                tracks[layer, statement[1]].append((int(statement[2]), int(statement[4]), int(statement[6])))
+            index = end + 1
         elif word == "COMPONENTS":
             index = skip_statement(words, index)
             while words[index] == "-":
@@ -179,7 +189,7 @@ def read_def(path):
             index += 1
     if scale is None:
         raise Unparsed("no UNITS")
-    return scale, components, nets
+    return scale, components, tracks, nets
 
 
 def parse_net(words):
@@ -333,7 +343,7 @@ def main():
         print(f"{'PASS' if good else 'FAIL'} {name}: {text}")
 
     try:
-        scale, components, nets = read_def(args.def_file)
+        scale, components, tracks, nets = read_def(args.def_file)
         layers, vias, macros = {}, {}, {}
         read_lef(args.tech, scale, layers, vias, macros)
         read_lef(args.cells, scale, layers, vias, macros)
@@ -399,20 +409,45 @@ def main():
             for pin, entry in macro["pins"].items():
                 for layer, rect in entry["shapes"]:
                     add_owner(layer, place(rect, location, orient, macro["size"]), f"{instance}/{pin}")
-        for pin in checked:
+        # Every net's wires are traced, the nets of other copies in the top among them.
+        net_pins = {net: pin for pin, net in pin_net.items()}
+        for net, (_, paths) in nets.items():
             shapes, segments = [], []
-            for path in nets[pin_net[pin]][1]:
+            for path in paths:
                 path_shape, path_segment = path_shapes(path, layers, vias)
                 shapes += path_shape
                 segments += path_segment
-            wires[pin] = (shapes, segments)
+            if net in net_pins:
+                wires[net_pins[net]] = (shapes, segments)
             for layer, rect, _ in shapes:
                 if layers[layer][0] == "ROUTING":
-                    add_owner(layer, rect, f"wire of {pin_net[pin]}")
+                    add_owner(layer, rect, f"wire of {net}")
     except (Unparsed, KeyError, IndexError, TypeError, ValueError) as error:
         print(f"FAIL inputs: cannot read the placement or the routing ({error})")
         print("top access: FAIL")
         return 1
+
+    # TRACKS
+    # Each pin shape's centre must lie on one of the top's tracks of its layer in the layer's own direction.
+    off_track = {}
+    for pin in sorted(signal_pins):
+        if not abstract["pins"][pin]["shapes"]:
+            off_track[pin] = "no shape"
+        for layer, rect in abstract["pins"][pin]["shapes"]:
+            box = place(rect, block_location, block_orient, abstract["size"])
+            axis = {"HORIZONTAL": "Y", "VERTICAL": "X"}.get(layers.get(layer, (None, None, None))[2])
+            centre = (box[1] + box[3]) / 2 if axis == "Y" else (box[0] + box[2]) / 2
+            distances = [abs(centre - start - min(max(round((centre - start) / step), 0), count - 1) * step)
+                         for start, count, step in tracks.get((layer, axis), [])]
+            if not distances:
+                off_track.setdefault(pin, f"{layer}, no tracks")
+            elif min(distances):
+                off_track.setdefault(pin, f"{layer}, {min(distances) / scale:.3f} um off")
+    verdict("tracks", signal_pins and not off_track,
+            f"{len(signal_pins) - len(off_track)} of {len(signal_pins)} signal pins centred on a track of their "
+            "layer in its preferred direction"
+            + (f"; off track: {', '.join(f'{pin} ({text})' for pin, text in sorted(off_track.items())[:8])}"
+               + (f" and {len(off_track) - 8} more" if len(off_track) > 8 else "") if off_track else ""))
 
     # WIRING
     unrouted, open_pins, off_layers = [], [], []

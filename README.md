@@ -144,8 +144,10 @@ Open:
   proved on the RTL; the RTL's match to that arithmetic rests on the bench (run `default_survivors`).
 - The abstract's `SIZE` is the bounding box of the L, since LEF has no other outline and the kit's technology
   LEF has no OVERLAP layer, so a top's placer sees the notch as taken; the integration notes say what the top
-  must do. At a trial top the router reaches all 226 signal pins of an R0 copy without violations (`make
-  check-top-access`, run `top_access`); mirrored copies and the four-copy arrangement were not routed.
+  must do. At trial tops the router reaches all 226 signal pins of one copy in each of R0, MY, MX and R180, and of four
+  copies around a shared pocket, without violations (`make check-top-access`, run `top_access`). The four-copy
+  arrangement first given in the integration notes abutted the copies, which leaves the east copies' M5 pins
+  0.012 um off the tracks; the notes now keep them 3.036 um apart.
 - The command's rtl check rests the next states of 1,485 of 8,819 registers on random simulation; the
   equivalence proofs (synthesis netlist against the routed one, and the project's own of the routed netlist
   against the RTL) are complete.
@@ -253,9 +255,10 @@ derates the models' delay arcs by 5% early and late, since they carry no on-chip
 do, and bounds the resets to 1 ns at the block's pins. `make check-views` reads each model with that file and
 the abstract back alone and compares them with flat timing of the final netlist on the same SPEF and with the
 routed DEF, and `make check-views-bad` runs the same check on eight damaged copies, which must fail.
-`make check-top-access` places the abstract in a trial top with one cell at each of its 226 signal pins,
-routes them on M2 to M7 and traces every net in the routed DEF for opens and shorts, and `make
-check-top-access-bad` runs it on a covered pin and an unrouted net, which must fail (seconds each, not in CI).
+`make check-top-access` places the abstract in trial tops, one copy in each orientation and four copies around
+a shared pocket, with one cell at each signal pin, routes them on M2 to M7 and traces every net in the routed
+DEF for opens and shorts and every pin against the top's tracks, and `make check-top-access-bad` runs it on a
+covered pin, an unrouted net and a mis-oriented copy, which must fail (seconds each, not in CI).
 
 `make check-spares` compares the spare cells of the final DEF with the list that the spare stage wrote at
 insertion (the same cells, places and ties, each output unread, each flop on its clock's tree) and measures the
