@@ -1,16 +1,16 @@
 Pin access at a trial top
 =========================
 
-The abstract ``cli_rsrp.lef`` has 226 signal pins: 124 on M5 along the south edge, 66 on M4 on the west edge
-of the west arm, and the 36 tone pins on M4 on the notch wall. Until this run, pin access at a top had been
-tried on two tone pins only (run ``handoff_views``). ``make check-top-access`` now builds a top around the
-abstract in the router, routes a net to every signal pin, and traces each route from the routed DEF. It does
-so for one copy in each of the four orientations that the integration notes for ``cli_rsrp`` allow (R0, MY, MX
-and R180), each in a top of its own, and for four copies around a shared pocket in one top. The figures below
-come from ``make check-top-access check-top-access-bad`` in the working build, on the release 1.2 abstract
-(``build/views/cli_rsrp.lef``, SHA-256 ``934f26ec...``), with four router threads. No layout stage ran
-again, and no file in ``build/place``, ``build/synth`` or ``build/views`` changed. The R0 top is the one routed
-when the check was added, and its routed DEF came out the same byte for byte.
+The abstract ``cli_rsrp.lef`` has 226 signal pins: 124 on M5 along the south edge, 66 on M4 on the west edge of
+the west arm, and the 36 tone pins on M4 on the notch wall. Until this run, pin access at a top had been tried on
+two tone pins only (run ``handoff_views``). ``make check-top-access`` now builds a top around the abstract in the
+router, routes a net to every signal pin, and traces each route from the routed DEF. It does so for one copy in
+each of the four orientations that the integration notes for ``cli_rsrp`` allow (R0, MY, MX and R180), each in a
+top of its own, and for four copies around a shared pocket in one top. The figures below come from ``make
+check-top-access check-top-access-bad`` in the working build at commit 9ee1458, on the release 1.2 abstract
+(``build/views/cli_rsrp.lef``, SHA-256 ``934f26ec...``), with four router threads. No layout stage ran again, and
+no file in ``build/place``, ``build/synth`` or ``build/views`` changed. The R0 top's routed DEF is the same byte
+for byte as at commit e02c14b, which added the check for R0 alone.
 
 The top
 -------
