@@ -147,7 +147,8 @@ Open:
   must do. At trial tops the router reaches all 226 signal pins of one copy in each of R0, MY, MX and R180, and of four
   copies around a shared pocket, without violations (`make check-top-access`, run `top_access`). The four-copy
   arrangement first given in the integration notes abutted the copies, which leaves the east copies' M5 pins
-  0.012 um off the tracks; the notes now keep them 3.036 um apart.
+  0.012 um off the tracks; the notes now keep them 3.036 um apart. The abstract states no `SYMMETRY`, and a
+  placer that holds a macro to its LEF symmetry was not tried with the mirrored copies.
 - The command's rtl check rests the next states of 1,485 of 8,819 registers on random simulation; the
   equivalence proofs (synthesis netlist against the routed one, and the project's own of the routed netlist
   against the RTL) are complete.
