@@ -142,13 +142,13 @@ Open:
   `default_survivors`).
 - The bound on the regenerated estimate (survivor 28) is computed on the arithmetic of the specification, not
   proved on the RTL; the RTL's match to that arithmetic rests on the bench (run `default_survivors`).
-- The abstract's `SIZE` is the bounding box of the L, since LEF has no other outline and the kit's technology
-  LEF has no OVERLAP layer, so a top's placer sees the notch as taken; the integration notes say what the top
-  must do. At trial tops the router reaches all 226 signal pins of one copy in each of R0, MY, MX and R180, and of four
+- The abstract's `SIZE` is the bounding box of the L, since LEF has no other outline and the kit's technology LEF
+  has no OVERLAP layer, so a top's placer sees the notch as taken; the integration notes say what the top must do.
+  At trial tops the router reaches all 226 signal pins of one copy in each of R0, MY, MX and R180, and of four
   copies around a shared pocket, without violations (`make check-top-access`, run `top_access`). The four-copy
-  arrangement first given in the integration notes abutted the copies, which leaves the east copies' M5 pins
-  0.012 um off the tracks; the notes now keep them 3.036 um apart. The abstract states no `SYMMETRY`, and a
-  placer that holds a macro to its LEF symmetry was not tried with the mirrored copies.
+  arrangement first given in the integration notes abutted the copies, which leaves the east copies' M5 pins 0.012
+  um off the tracks; the notes now keep them 3.036 um apart. The abstract states no `SYMMETRY`, and a placer that
+  holds a macro to its LEF symmetry was not tried with the mirrored copies.
 - The command's rtl check rests the next states of 1,485 of 8,819 registers on random simulation; the
   equivalence proofs (synthesis netlist against the routed one, and the project's own of the routed netlist
   against the RTL) are complete.
