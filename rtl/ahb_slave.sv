@@ -26,7 +26,7 @@ module ahb_slave #(
   output logic        commit_start,
   input  logic        commit_outstanding,
   output logic        clear_request,
-  output logic [4:0]  clear_mask,
+  output logic [5:0]  clear_mask,
   input  logic        clear_done,
   input  logic        compute_in_reset,
 
@@ -53,7 +53,7 @@ module ahb_slave #(
     PHASE_ERROR_SECOND
   } phase_t;
 
-  localparam logic [31:0] ID_VALUE = {8'h01, 12'h000, 4'd5, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {8'h02, 12'h000, 4'd5, 8'(LANES)};
 
   phase_t      phase;
   kind_t       data_kind;
@@ -63,6 +63,7 @@ module ahb_slave #(
   logic        hreadyout_reg;
   logic        hresp_reg;
   logic        transfer;
+  logic        commit_busy;
   kind_t       address_kind;
   kind_t       held_kind;
 
@@ -106,9 +107,12 @@ module ahb_slave #(
     return KIND_PLAIN;
   endfunction
 
+  // A COMMIT write counts as outstanding from its data phase, since the request rises only at the edge that
+  // ends it and a write in the next address phase would reach the pending registers after that edge.
+  assign commit_busy = commit_outstanding || commit_start;
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign address_kind = classify(ahb_haddr, ahb_hwrite, ahb_hsize, commit_outstanding, compute_in_reset);
-  assign held_kind = classify(data_addr, data_write, data_size, commit_outstanding, compute_in_reset);
+  assign address_kind = classify(ahb_haddr, ahb_hwrite, ahb_hsize, commit_busy, compute_in_reset);
+  assign held_kind = classify(data_addr, data_write, data_size, commit_busy, compute_in_reset);
 
   // FRONT END
   // These flops reset straight from the port, so a transfer in the first cycle after the
@@ -205,7 +209,7 @@ module ahb_slave #(
   assign reg_write = phase == PHASE_DATA && data_kind == KIND_PLAIN && data_write && data_addr[11:8] == 4'h1;
   assign commit_start = phase == PHASE_DATA && data_kind == KIND_PLAIN && data_write && data_addr[11:8] == 4'h0;
   assign clear_request = phase == PHASE_WAIT && data_kind == KIND_CLEAR;
-  assign clear_mask = ahb_hwdata[4:0];
+  assign clear_mask = ahb_hwdata[5:0];
   assign prof_read = phase == PHASE_WAIT && data_kind == KIND_PROFILE;
   assign prof_entry = data_addr[9:3];
 

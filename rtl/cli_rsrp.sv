@@ -64,6 +64,7 @@ module cli_rsrp #(
   logic        eng_set_release_set;
   logic        framing_err;
   logic        overrun_err;
+  logic        held_err;
   logic        act_valid;
 
   tone_ingress u_tone_ingress (
@@ -86,7 +87,8 @@ module cli_rsrp #(
     .eng_set_release_set(eng_set_release_set),
     .act_valid          (act_valid),
     .framing_err        (framing_err),
-    .overrun_err        (overrun_err)
+    .overrun_err        (overrun_err),
+    .held_err           (held_err)
   );
 
   // The raw reset closes the stream at the edge where it falls, ahead of the synchronizer.
@@ -397,7 +399,7 @@ module cli_rsrp #(
   logic        commit_start;
   logic        commit_outstanding;
   logic        clear_request;
-  logic [4:0]  clear_mask;
+  logic [5:0]  clear_mask;
   logic        clear_done;
   logic        prof_read;
   logic [6:0]  prof_entry;
@@ -415,6 +417,7 @@ module cli_rsrp #(
     .sat_err           (sat_err),
     .framing_err       (framing_err),
     .overrun_err       (overrun_err),
+    .held_err          (held_err),
     .act_valid         (act_valid),
     .act_tag           (act_tag),
     .act_en            (act_en),

@@ -13,6 +13,7 @@ module config_regs
   input  logic             sat_err,
   input  logic             framing_err,
   input  logic             overrun_err,
+  input  logic             held_err,
   output logic             act_valid,
   output logic [3:0]       act_tag,
   output logic [4:0]       act_en,
@@ -37,7 +38,7 @@ module config_regs
   input  logic             commit_start,
   output logic             commit_outstanding,
   input  logic             clear_request,       // held until clear_done
-  input  logic [4:0]       clear_mask,
+  input  logic [5:0]       clear_mask,
   output logic             clear_done,
   output logic             compute_in_reset     // compute domain seen in reset
 );
@@ -432,15 +433,15 @@ module config_regs
 
   logic       clear_valid;
   logic       clear_accepted;
-  logic [4:0] clear_bits;
-  logic [4:0] error_flags;
-  logic [4:0] error_events;
+  logic [5:0] clear_bits;
+  logic [5:0] error_flags;
+  logic [5:0] error_events;
   logic [15:0] symbol_count;
   logic [15:0] symbol_gray;
   logic [3:0]  tag_gray;
   logic        busy;
 
-  cdc_handshake #(.WIDTH(5)) u_clear_handshake (
+  cdc_handshake #(.WIDTH(6)) u_clear_handshake (
     .src_clk    (hclk),
     .src_rst_n  (hrst_n),
     .src_cancel (compute_in_reset),
@@ -456,12 +457,12 @@ module config_regs
     .dst_answer (clear_valid)
   );
 
-  assign error_events = {sat_err, range_err, commit_rejected, overrun_err, framing_err};
+  assign error_events = {held_err, sat_err, range_err, commit_rejected, overrun_err, framing_err};
 
   // A flag raised in the cycle of its clear stays set
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_flags <= 5'd0;
+      error_flags <= 6'd0;
     end else if (clear_valid) begin
       error_flags <= (error_flags & ~clear_bits) | error_events;
     end else begin
@@ -487,7 +488,7 @@ module config_regs
 
   // STATUS (BUS DOMAIN)
 
-  logic [4:0]  error_seen;
+  logic [5:0]  error_seen;
   logic        active_seen;
   logic        busy_seen;
   logic [3:0]  tag_seen;
@@ -497,7 +498,7 @@ module config_regs
   logic [3:0]  status_tag;
   logic [15:0] status_symbols;
 
-  sync_cell #(.WIDTH(7)) u_status_sync (
+  sync_cell #(.WIDTH(8)) u_status_sync (
     .clk (hclk),
     .d   ({busy, act_valid, error_flags}),
     .q   ({busy_seen, active_seen, error_seen})
@@ -519,7 +520,9 @@ module config_regs
   end
 
   // The counts take one more stage than the reset view. A compute reset zeroes them with a
-  // multi-bit jump, and the extra stage lets compute_in_reset mask it before it can be read.
+  // multi-bit jump, which the first stage can catch half taken while the reset view still shows the
+  // domain running. The reset view lags that capture by one hclk edge at most, so the extra stage holds
+  // the jump until compute_in_reset is 1, and the read masks both fields from then on.
   always_ff @(posedge hclk) begin
     if (!hrst_n || compute_in_reset) begin
       status_tag <= 4'd0;
@@ -541,18 +544,22 @@ module config_regs
 
   // REGISTER READ
 
-  logic [2:0] read_resource;
+  logic [2:0]  read_resource;
+  logic [3:0]  read_tag;
+  logic [15:0] read_symbols;
 
   assign read_resource = reg_addr[6:4];
+  assign read_tag = compute_in_reset ? 4'd0 : status_tag;
+  assign read_symbols = compute_in_reset ? 16'd0 : status_symbols;
 
   always_comb begin
     reg_rdata = 32'd0;
     if (reg_addr[11:8] == 4'h0) begin
       case (reg_addr[7:0])
         8'h04: reg_rdata[0] = commit_outstanding;
-        8'h08: reg_rdata[7:0] = {status_tag, compute_in_reset, busy_seen, active_seen, commit_outstanding};
-        8'h0c: reg_rdata[4:0] = error_seen;
-        8'h10: reg_rdata[15:0] = status_symbols;
+        8'h08: reg_rdata[7:0] = {read_tag, compute_in_reset, busy_seen, active_seen, commit_outstanding};
+        8'h0c: reg_rdata[5:0] = error_seen;
+        8'h10: reg_rdata[15:0] = read_symbols;
         default: reg_rdata = 32'd0;
       endcase
     end else if (reg_addr[11:8] == 4'h1) begin

@@ -27,7 +27,8 @@ module tone_ingress (
 
   // ERRORS
   output logic        framing_err,
-  output logic        overrun_err
+  output logic        overrun_err,
+  output logic        held_err       // symbol start held off, both sets in use
 );
 
   localparam logic [9:0] SET_TONES = 10'd816;
@@ -50,6 +51,7 @@ module tone_ingress (
   logic       close;
   logic       overrun;
   logic       framing;
+  logic       held;
   logic       free_set;
 
   assign take = tone_valid && tone_ready;
@@ -58,6 +60,10 @@ module tone_ingress (
 
   // Lowest free set for a new symbol
   assign free_set = set_busy[0];
+
+  // A first tone offered while both sets are claimed. Just after reset tone_ready is low with both
+  // sets free, and inside a symbol it is high, so neither counts.
+  assign held = tone_valid && tone_first && !tone_ready && set_busy == 2'b11;
 
   // FRAMING
   always_comb begin
@@ -113,6 +119,7 @@ module tone_ingress (
       ing_sym_set <= 1'b0;
       framing_err <= 1'b0;
       overrun_err <= 1'b0;
+      held_err <= 1'b0;
     end else begin
       symbol_open <= open_next;
       symbol_measured <= measured_next;
@@ -124,6 +131,7 @@ module tone_ingress (
       ing_sym_set <= set_next;
       framing_err <= framing;
       overrun_err <= overrun;
+      held_err <= held;
     end
   end
 

@@ -74,7 +74,7 @@ module cli_rsrp_tb;
   // RUN STATE
   string test_name = "random";
   int seed = 1;
-  int revision = 12;             // release 1.2 or 1.3
+  int revision = 13;             // release 1.2 or 1.3
   scoreboard board = null;
   int lanes = 8;
   config_set pending = null;     // what the pending registers should hold
