@@ -132,8 +132,8 @@ covers the fault.
    * - R20
      - Software cannot tell whether the 24 tap entries of a resource come from one symbol.
      - minor
-     - Every entry carries the low 8 bits of the symbol count beside its two 28-bit sums. A profile is accepted
-       only when all 24 counts agree.
+     - Every entry carries the low 8 bits of the symbol count beside its two 28-bit sums. The counts tell two
+       writes apart within the limit that the interface description gives (section Where requests meet).
      - profile
    * - R21
      - M8 straps over every fourth M6 strap, joined along the whole overlap by vias stacked through M7, leave

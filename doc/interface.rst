@@ -181,7 +181,7 @@ symbol and ``tone_last`` its last tone, and a one-tone symbol carries both. The 
 
 * With an active configuration, a symbol is written into a free residual set. If no set is free when its
   ``tone_first`` would transfer, ``tone_ready`` is 0 until the engine frees one. Inside a symbol ``tone_ready`` is
-  1, except for cycles the ingress may need, which the source handles through the handshake as usual.
+  1.
 * Without an active configuration (none committed since ``rst_n``), ``tone_ready`` is 1 and every tone is
   discarded. A symbol whose ``tone_first`` transferred without an active configuration is discarded whole.
 * A tone without ``tone_first`` while no symbol is open is discarded and sets ERRORS[0] (framing).
@@ -204,10 +204,10 @@ Report stream
 -------------
 
 A report transfers at a rising ``clk`` edge where ``rpt_valid`` and ``rpt_ready`` are both 1. ``rpt_data`` is
-stable while ``rpt_valid`` is 1 and ``rpt_ready`` is 0. Each measured symbol gives one report per enabled
-resource, in processing order. The order of reports on the stream is free, and a receiver matches them by the
-symbol tag and the resource index. Reports queue in a four-entry FIFO. The engine reserves a report's entry before
-it starts the resource, and waits while no entry is free.
+stable while ``rpt_valid`` is 1 and ``rpt_ready`` is 0. ``rpt_valid`` stays 1 until the report transfers, except
+that ``rst_n`` gates it. Each measured symbol gives one report per enabled resource, in processing order, and a
+receiver matches the reports by the symbol tag and the resource index. Reports queue in a four-entry FIFO. The
+engine reserves a report's entry before it starts the resource, and waits while no entry is free.
 
 AHB-Lite slave
 --------------
@@ -227,9 +227,10 @@ An ERROR response takes two cycles: ``ahb_hreadyout`` 0 with ``ahb_hresp`` 1, th
 * a PROFILE_LO read or an ERRORS write that is still waiting when the compute domain is seen in reset
 
 Other register reads and writes complete with zero wait states. A PROFILE_LO read and an ERRORS write insert wait
-states until the ``clk`` side has answered, several ``hclk`` cycles, because the request and the acknowledge each
-pass a two-flop synchronizer. A PROFILE_LO read also waits for a ``clk`` cycle without an engine write to the
-profile SRAM and then takes about 3 ``clk`` cycles. Unused read data bits are 0.
+states until the ``clk`` side has answered, because the request and the acknowledge each pass a two-flop
+synchronizer. A PROFILE_LO read also waits for a ``clk`` cycle without an engine write to the profile SRAM and then
+takes about 3 ``clk`` cycles. Once the logic behind the front end has left reset, the wait is at most 6 ``hclk``
+cycles for an ERRORS write and 12 for a PROFILE_LO read at the rated clocks. Unused read data bits are 0.
 
 Register map
 ~~~~~~~~~~~~
@@ -313,7 +314,7 @@ bits     field
 =======  ====================================================================
 [0]      commit outstanding
 [1]      a configuration is active
-[2]      engine busy
+[2]      engine busy: a full symbol is waiting for the engine or being measured
 [3]      compute domain in reset
 [7:4]    configuration tag of the active configuration
 =======  ====================================================================
@@ -325,8 +326,8 @@ ERRORS (0x00C)
 
 The flags are sticky and kept on the ``clk`` side. Writing 1 to a bit clears it, and the write completes once the
 clear has taken effect on the ``clk`` side. Every write runs the clear handshake, even with zero data, and
-completes one ``hclk`` cycle after the acknowledge is seen, so a read that follows the write shows the clear. A
-flag raised in the ``clk`` cycle of its clear stays set.
+completes one ``hclk`` cycle after the acknowledge is seen, so a read that follows the write shows the clear. The
+outcome for a flag raised near the clear is given in section Where requests meet.
 
 =======  ====================================================================
 bits     field
@@ -405,10 +406,10 @@ Where requests meet
    * - PROFILE_LO read and an engine write to the profile SRAM in the same cycle
      - The engine write goes first. The read waits for a cycle without an engine write and returns the entry as
        the SRAM holds it then, so it may come from either symbol (the order is free). The entry's symbol count
-       tells which.
+       tells which, within the limit given in the next row.
    * - PROFILE_LO reads while the engine rewrites a resource's 24 tap entries
-     - Each entry is whole, but entries can come from two symbols. Software accepts a profile only when all 24
-       counts agree.
+     - Each entry is whole and correct, but the entries can come from two symbols. The counts tell two writes of
+       a resource apart only if fewer than 256 measured symbols and no compute reset lie between them.
    * - COMMIT write while the engine is busy
      - The commit stays outstanding until the engine boundary after the current symbol's last write-back. The
        current symbol ends with the old configuration, and the next symbol to start uses the new one.
@@ -416,10 +417,13 @@ Where requests meet
      - Either may come first (the order is free). The reports' configuration tag tells which configuration
        measured the symbol.
    * - ERRORS write and a flag raised near its clear
-     - A flag raised in the ``clk`` cycle of the clear stays set. Whether a flag raised a few cycles before or after
-       that cycle survives is free, because the ``clk`` cycle of the clear depends on the synchronizers.
+     - A flag raised before the ERRORS write's address phase is cleared, and one raised after the write completes
+       stays set. Between the two, whether it survives is free. A flag raised in the ``clk`` cycle of the clear
+       stays set.
    * - COMMIT or RES_CFG write while a commit is outstanding
-     - ERROR. Nothing changes, and the request is not toggled.
+     - ERROR. Nothing changes, and the request is not toggled. The commit is outstanding from the COMMIT write's
+       own data phase, so a write pipelined behind it also gets ERROR and the pending registers never change while
+       the ``clk`` side can read them.
    * - a commit that fails the rule
      - The handshake completes, the active configuration and tag are unchanged, and ERRORS[2] is set.
    * - a third symbol while both sets are in use
@@ -452,7 +456,7 @@ Where requests meet
        of the answer and the reset is free.
    * - ``hresetn`` during a commit
      - The commit is cancelled unless the copy has already happened. The active configuration is the old one or
-       the committed one, never a mix.
+       the committed one, never a mix. For a commit that fails the rule, whether ERRORS[2] is set is free.
    * - ``hresetn`` during a profile read or an ERRORS write
      - The transfer is abandoned and the ``clk`` side cancels the read or clear that has not completed.
    * - ``hresetn`` alone

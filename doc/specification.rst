@@ -197,8 +197,11 @@ the bound that sign-off applies to the kit's clock pins at the typical corner. W
 too, where the edges are slowest, and the tree is built to meet it there.
 
 A compute reset sets the tag and the symbol count to 0 at once, which changes several Gray bits together. The
-extra ``hclk`` stage lets the synchronized reset view force them to 0 before such a jump can be read, so both read
-0 while the compute domain is seen in reset.
+counts cross through a two-flop synchronizer and then one more ``hclk`` register. The first synchronizer stage
+can catch the jump half taken while the reset view (STATUS[3]) still shows the domain running. The reset view lags
+that capture by at most one ``hclk`` edge, so the extra register holds the mixture until the reset view is 1.
+While STATUS[3] is 1 the register read forces STATUS[7:4] and SYMBOLS to 0. Both therefore read 0 in every cycle
+in which STATUS[3] reads 1, the first included, and a read never returns a mixture.
 
 Floorplan
 ---------
@@ -540,9 +543,10 @@ margin                                                             12
 total                                                              64
 =================================================================  ======
 
-The steps use 52 cycles, so 12 remain as margin. Tap powers of passes 0 to P - 2 are compared while the next pass
-runs, and the RSRP and the report are made off the critical schedule. The per-resource constants are computed
-while a commit is outstanding, so a commit costs no cycles.
+The steps use 52 cycles, so 12 remain as margin. A skipped resource and a symbol with no enabled resource each
+take at most 64 cycles. Tap powers of passes 0 to P - 2 are compared while the next pass runs, and the RSRP and
+the report are made off the critical schedule. The per-resource constants are computed while a commit is
+outstanding, so a commit costs no cycles.
 
 Cycles at M = 816:
 
@@ -795,9 +799,8 @@ entry            contents
 125 to 127       unused
 ===============  ==========================================================================
 
-Every entry carries the low 8 bits of the count of the symbol that wrote it, beside its sums. Software takes a
-resource's profile as one symbol's only when all 24 tap entries, and the summary entry if it uses it, carry the
-same count. A read of an entry's low word latches the whole entry, so the two halves always come from one write.
+Every entry carries the low 8 bits of the symbol tag of the symbol that wrote it, beside its sums. A read of an
+entry's low word latches the whole entry, so the two halves always come from one write.
 
 Engine writes pass through one register before the macro and always have priority. A profile read from the
 ``hclk`` side waits for a cycle without an engine write, then takes about 3 ``clk`` cycles (address register, macro
@@ -809,10 +812,10 @@ Configuration and commit
 ------------------------
 
 The pending configuration lives on the ``hclk`` side and is written through the RES_CFG registers. A write to
-COMMIT raises the commit request, and the commit is outstanding (as seen from ``hclk``) from that write until the
-synchronized acknowledge has fallen again. While it is outstanding the pending registers are frozen, and writes to
-RES_CFG and COMMIT get an ERROR response and change nothing. A second COMMIT write therefore neither toggles the
-request nor queues a second commit.
+COMMIT raises the commit request, and the commit is outstanding (as seen from ``hclk``) from that write's data
+phase until the synchronized acknowledge has fallen again. While it is outstanding the pending registers are
+frozen, and writes to RES_CFG and COMMIT get an ERROR response and change nothing. A second COMMIT write therefore
+neither toggles the request nor queues a second commit.
 
 The ``clk`` side synchronizes the request, computes the constants, checks the commit rule and, at an engine
 boundary, copies the pending set and constants to the active configuration. For every enabled resource the rule
