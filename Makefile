@@ -13,7 +13,7 @@ PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
 .PHONY: synth floorplan place cts route gds views check-release check-release-bad check-views check-views-bad check-top-access check-top-access-bad check-log-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
-    picture mutant-proofs short-reset eco-rtl eco eco-report eco-views eco-clock-slew eco-reset eco-signoff eco-signoff-checks eco-masks check-eco-release eco-drc-draws FORCE
+    picture mutant-proofs short-reset FORCE
 .DELETE_ON_ERROR:
 
 # INPUT STAMPS
@@ -122,8 +122,7 @@ gds: $(FINAL)/cli_rsrp.gds
 # and cut the abstract's obstructions back to the L and away from the pins. The top's constraints for the
 # models ship beside them.
 VIEWS := $(BUILD)/views
-# The routed stage they come from, and that the view and clock slew checks read: release 1.2's, unless the make
-# for release 1.3 names the changed layout.
+# The routed stage they come from, which the view and clock slew checks read too.
 ROUTED_STAGE := $(PLACE)/13_eco
 ROUTED_GDS := $(FINAL)/cli_rsrp.gds
 VIEW_INPUTS := $(ROUTED_STAGE).odb $(ROUTED_STAGE).spef flow/setup.tcl flow/write_views.tcl constraints/func.sdc constraints/shift.sdc
@@ -324,7 +323,6 @@ check-clock-slew-bad: $(CLOCK_SLEW_INPUTS) tests/cases/clock_slew_weak_branch.tc
 DRC_SEEDS := 2 4 5 6 7 10 15 18 21 23 24 32 36 37 39 42 43 44 45 48 51 52 78 81 88 89 90 103 104 181 187 201 \
     1011 1019 1111 2004 2011 2014 2024 2027 2037
 DRC_CORES ?= 4
-# Release 1.2's GDS and configuration, unless the make for release 1.3 names the changed layout's.
 DRC_CONFIG := signoff/cli_rsrp.toml
 DRC_GDS := $(FINAL)/cli_rsrp.gds
 DRC_DIR := $(BUILD)/drc
@@ -341,10 +339,6 @@ drc-draws: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/pass)
 	grep '^FAIL' $(DRC_DIR)/windows_one_draw.txt
 	python3 scripts/drc_windows.py --jobs $(DRC_CORES) --require-all --json $(DRC_DIR)/windows.json \
 	    $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) | tee $(DRC_DIR)/windows.txt; exit $${PIPESTATUS[0]}
-
-# The same draws on the changed layout of release 1.3, into build/eco/drc.
-eco-drc-draws:
-	$(MAKE) drc-draws DRC_CONFIG=signoff/cli_rsrp_eco.toml DRC_GDS=$(ECO)/cli_rsrp_eco.gds DRC_DIR=$(ECO)/drc
 
 # FEED POINTS
 # Where the modem's grid lands on the M9 straps, for the IR drop. The committed copy is generated from the
@@ -419,187 +413,6 @@ check-spare-list: $(PLACE)/9_placed.odb
 	tail -n +2 doc/spare_cells.tsv | cmp -s - $(PLACE)/spares.tsv || \
 	    { echo "doc/spare_cells.tsv differs from the build's spare list: run make spare-list"; exit 1; }
 
-# RELEASE 1.3: METAL-ONLY CHANGE
-# The frozen RTL with eco/rtl.patch applied, in a copy of its own. The release 1.2 RTL, scripts and constraints
-# stay as they are and still build release 1.2's database.
-ECO := $(BUILD)/eco
-ECO_CHECKS := $(ECO)/checks
-ECO_RTL_FILES := $(addprefix $(ECO)/,$(RTL_FILES))
-
-$(ECO)/rtl.sha: FORCE
-	$(call stamp,$(RTL_FILES) eco/rtl.patch,)
-
-$(ECO)/rtl/.patched: $(ECO)/rtl.sha
-	rm -rf $(ECO)/rtl
-	cp -r rtl $(ECO)/rtl
-	patch --quiet --directory $(ECO) -p1 < eco/rtl.patch
-	touch $@
-
-eco-rtl: $(ECO)/rtl/.patched
-
-# The patched RTL synthesized as release 1.2's was, for the equivalence proofs of the changed netlist.
-$(ECO)/synth/inputs.sha: $(ECO)/rtl/.patched FORCE
-	$(call stamp,$(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl,LANES=$(LANES))
-
-$(ECO)/synth/cli_rsrp.v: private RTL_FILES := $(ECO_RTL_FILES)
-$(ECO)/synth/cli_rsrp.v: $(ECO)/synth/inputs.sha
-	rm -rf $(ECO)/synth/stages
-	$(call synthesize,$(ECO)/synth)
-
-# THE CHANGE IN METAL
-# It starts only from a build whose routed DEF and GDS match the release 1.2 hashes. The change script takes
-# the spares, connects them and routes the changed nets with every other wire held; the splice puts those nets'
-# wiring into the released DEF, so every other line of it stays as released. The netlist and database are read
-# back from the result.
-ECO_START := $(PLACE)/13_eco.def
-ECO_HASHES := runs/release_1_2.sha256
-
-$(ECO)/start.sha: $(PLACE)/13_eco.odb $(FINAL)/cli_rsrp.gds
-	@mkdir -p $(ECO)
-	cd $(BUILD) && sha256sum --strict -c $(abspath $(ECO_HASHES))
-	new=$(abspath $@).$$$$.new; cd $(BUILD) && sha256sum place/13_eco.def final/cli_rsrp.gds > $$new && \
-	    if cmp -s $$new $(abspath $@); then rm $$new; else mv $$new $(abspath $@); fi
-
-$(ECO)/change.sha: $(ECO)/start.sha FORCE
-	$(call stamp,$(ECO)/start.sha eco/libraries.tcl eco/metal_change.tcl doc/spare_cells.tsv constraints/func.sdc \
-	    $(SESSION_FILES),)
-
-$(ECO)/changed_routing.def: $(ECO)/change.sha $(PLACE)/13_eco.spef
-	$(call router_session,$(ECO),metal_change,eco/metal_change.tcl,START_DEF=$(ECO_START) \
-	    START_SPEF=$(PLACE)/13_eco.spef SPARE_LIST=doc/spare_cells.tsv STAGE_DIR=$(ECO))
-
-$(ECO)/cli_rsrp_eco.def: $(ECO)/changed_routing.def eco/splice_routing.py
-	python3 eco/splice_routing.py --start $(ECO_START) --routed $< --changed $(ECO)/changed_nets.txt --out $@
-
-$(ECO)/cli_rsrp_eco.odb: $(ECO)/cli_rsrp_eco.def eco/final_database.tcl
-	$(call router_session,$(ECO),final_database,eco/final_database.tcl,ECO_DEF=$<)
-
-$(ECO)/cli_rsrp_eco.v: $(ECO)/cli_rsrp_eco.odb ;
-
-$(ECO)/cli_rsrp_eco.spef: $(ECO)/cli_rsrp_eco.odb flow/extract.tcl
-	DEF=$(ECO)/cli_rsrp_eco.def SPEF=$@ $(PIN) openroad -threads $(THREADS) -no_splash -exit flow/extract.tcl \
-	    > $(ECO)/extract.log 2>&1 || { tail -20 $(ECO)/extract.log; exit 1; }
-
-$(ECO)/cli_rsrp_eco.gds: $(ECO)/cli_rsrp_eco.odb scripts/def_to_gds.py
-	python3 scripts/def_to_gds.py $(ECO)/cli_rsrp_eco.def $@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
-
-$(ECO)/timing_route_%.txt: $(ECO)/cli_rsrp_eco.spef flow/report_route.tcl flow/clock_pins.tcl $(SESSION_FILES)
-	$(call report_layout,$(ECO),$(ECO)/cli_rsrp_eco.odb,report_route,$(shell echo $* | tr a-z A-Z))
-
-# The changed layout of a build against the release 1.3 hashes, as check-release does for release 1.2.
-check-eco-release: $(ECO)/cli_rsrp_eco.gds
-	cd $(BUILD) && sha256sum --strict -c $(abspath runs/release_1_3.sha256)
-
-eco: $(ECO)/cli_rsrp_eco.gds $(ECO)/timing_route_ss.txt $(ECO)/timing_route_tt.txt $(ECO)/timing_route_ff.txt
-	@grep -E '^(used|scan:|port register|held the)' $(ECO)/metal_change.log
-	@grep -h -E '^(SS|TT|FF) ' $(ECO)/timing_route_ss.txt $(ECO)/timing_route_tt.txt $(ECO)/timing_route_ff.txt
-
-# The changed netlist against the patched RTL, with each used spare flop named as the register it holds.
-$(ECO)/equivalence/pass: private RTL_FILES := $(ECO_RTL_FILES)
-$(ECO)/equivalence/pass: $(ECO)/cli_rsrp_eco.v $(ECO)/synth/cli_rsrp.v eco/name_registers.py
-	python3 eco/name_registers.py --netlist $(ECO)/cli_rsrp_eco.v --used $(ECO)/used_spares.tsv \
-	    --synth $(ECO)/synth/cli_rsrp.v --out $(ECO)/cli_rsrp_eco_named.v
-	$(call equivalence,$(ECO)/equivalence,$(ECO)/cli_rsrp_eco_named.v,$(ECO)/synth/stages)
-	touch $@
-
-# USED SPARES OF RELEASE 1.3
-# The spares that the change in metal takes, committed as doc/spare_cells_used.tsv. With it the spare check, the
-# floorplan check and the scan shift simulation take a listed spare as a functional cell on the changed layout,
-# and hold every other spare to the rules of release 1.2. make used-spare-list renews it, and
-# check-used-spare-list fails while it differs from the change's list.
-.PHONY: used-spare-list check-used-spare-list check-eco-spares check-eco-spares-bad check-eco-floorplan \
-    check-eco-floorplan-bad check-eco-scan
-USED_SPARES := doc/spare_cells_used.tsv
-
-used-spare-list: $(ECO)/changed_routing.def
-	{ echo "# Generated by eco/metal_change.tcl and copied from the build by make used-spare-list."; \
-	    cat $(ECO)/used_spares.tsv; } > $(USED_SPARES)
-
-check-used-spare-list: $(ECO)/changed_routing.def
-	tail -n +2 $(USED_SPARES) | cmp -s - $(ECO)/used_spares.tsv || \
-	    { echo "$(USED_SPARES) differs from the change's list: run make used-spare-list"; exit 1; }
-
-# $(call used_lists): bad copies of the used list in $(ECO_CHECKS). used_dropped.tsv leaves off spare_bus0_flop_3,
-# a used flop in chain 2; used_unused.tsv adds a gate and a flop that the change leaves unconnected;
-# used_chain.tsv puts spare_bus0_flop_3 in chain 3; used_missing.tsv is removed, for a list that cannot be read.
-used_lists = rm -f $(ECO_CHECKS)/used_missing.tsv; awk -F'\t' '$$1 != "spare_bus0_flop_3"' $(USED_SPARES) > $(ECO_CHECKS)/used_dropped.tsv; \
-    { cat $(USED_SPARES); printf '%s\t%s\t%s\t%s\t%s\t%s\n' \
-        spare_bus1_nand2_0 NAND2x1_ASAP7_75t_L bus1 unused - - \
-        spare_bus1_flop_1 SDFHx1_ASAP7_75t_L bus1 unused 2 'u_config_regs.busy$$_SDFF_PP0_'; } > $(ECO_CHECKS)/used_unused.tsv; \
-    awk -F'\t' -v OFS='\t' '$$1 == "spare_bus0_flop_3" { $$5 = 3 } 1' $(USED_SPARES) > $(ECO_CHECKS)/used_chain.tsv
-
-# SPARE CHECK ON THE CHANGED LAYOUT
-# Against the committed spare list, which the change read. The reach bound holds for the spares as inserted, and
-# the lines 'reach left' give the reach of the unused spares, which are what a later change can use.
-check-eco-spares: $(ECO)/cli_rsrp_eco.odb scripts/check_spares.py
-	@mkdir -p $(ECO_CHECKS)
-	@$(call spare_check,$(ECO)/cli_rsrp_eco.def,doc/spare_cells.tsv,--used $(USED_SPARES)) > $(ECO_CHECKS)/eco_spares.txt; \
-	    status=$$?; cat $(ECO_CHECKS)/eco_spares.txt; \
-	    test $$status -eq 0 && grep -q '^spare check: PASS$$' $(ECO_CHECKS)/eco_spares.txt
-
-check-eco-spares-bad: $(ECO)/cli_rsrp_eco.odb scripts/check_spares.py scripts/spare_damage.py
-	@mkdir -p $(ECO_CHECKS)
-	@mkdir -p $(ECO_CHECKS)
-	@$(used_lists)
-	@$(call spare_bad,eco_used_missing,$(ECO)/cli_rsrp_eco.def,doc/spare_cells.tsv,^FAIL used_list: cannot read,--used $(ECO_CHECKS)/used_missing.tsv)
-	@$(call spare_bad,eco_no_list,$(ECO)/cli_rsrp_eco.def,doc/spare_cells.tsv,^FAIL outputs: .*spare_bus0_flop_3 QN is on net eco_flag_n)
-	@$(call spare_bad,eco_dropped,$(ECO)/cli_rsrp_eco.def,doc/spare_cells.tsv,^FAIL outputs: .*spare_bus0_flop_3 QN is on net eco_flag_n,--used $(ECO_CHECKS)/used_dropped.tsv)
-	@$(call spare_bad,eco_unused,$(ECO)/cli_rsrp_eco.def,doc/spare_cells.tsv,^FAIL used: .*spare_bus1_nand2_0 is listed as used but not connected; spare_bus1_flop_1 is listed as used but not connected,--used $(ECO_CHECKS)/used_unused.tsv)
-	@$(call spare_bad,eco_chain,$(ECO)/cli_rsrp_eco.def,doc/spare_cells.tsv,^FAIL used: .*spare_bus0_flop_3 is in chain 2. listed 3,--used $(ECO_CHECKS)/used_chain.tsv)
-	@python3 scripts/spare_damage.py --def $(ECO)/cli_rsrp_eco.def --out $(ECO_CHECKS)/spares_eco_moved.def shift spare_bus0_flop_3 || exit 1; \
-	    $(call spare_bad,eco_moved,$(ECO_CHECKS)/spares_eco_moved.def,doc/spare_cells.tsv,^FAIL cells: .*spare_bus0_flop_3 at \([0-9.]+. [0-9.]+\). listed,--used $(USED_SPARES)); \
-	    rm $(ECO_CHECKS)/spares_eco_moved.def
-
-# FLOORPLAN AND SCAN CHECK ON THE CHANGED LAYOUT
-# The routed layout of the change, with the utilization taken on the scan netlist of release 1.2 as for the first
-# placement. It must reach its last line, so that a check that stops on an error fails.
-eco_floorplan = DEF=$(ECO)/cli_rsrp_eco.def SCAN_DEF=$(PLACE)/6_scan.def USED=$(1) $(2) \
-    openroad -no_splash -exit scripts/check_floorplan.tcl > $(ECO_CHECKS)/$(3).txt 2>&1
-
-check-eco-floorplan: $(ECO)/cli_rsrp_eco.odb scripts/check_floorplan.tcl
-	@mkdir -p $(ECO_CHECKS)
-	@$(call eco_floorplan,$(USED_SPARES),,eco_floorplan) || true; grep -E '^(PASS|FAIL)' $(ECO_CHECKS)/eco_floorplan.txt
-	@grep -q '^floorplan check: all passed$$' $(ECO_CHECKS)/eco_floorplan.txt
-
-# $(call eco_floorplan_fails,NAME,LIST,DAMAGE,REASON): the check on the changed layout must fail with a line that
-# matches REASON.
-eco_floorplan_fails = $(call eco_floorplan,$(2),$(if $(3),DAMAGE=$(3)),$(1)) && { echo "$(1): the check passed"; exit 1; }; \
-    grep -E '^FAIL' $(ECO_CHECKS)/$(1).txt | sed 's/^/$(1) /'; \
-    grep -q -E '$(4)' $(ECO_CHECKS)/$(1).txt || { echo "$(1): no failure for its reason"; exit 1; }
-
-check-eco-floorplan-bad: $(ECO)/cli_rsrp_eco.odb scripts/check_floorplan.tcl
-	@mkdir -p $(ECO_CHECKS)
-	@$(used_lists)
-	@$(call eco_floorplan_fails,eco_floorplan_dropped,$(ECO_CHECKS)/used_dropped.tsv,,^FAIL scan_chains: .*chain 2 passes spare flop spare_bus0_flop_3)
-	@$(call eco_floorplan_fails,eco_floorplan_unused,$(ECO_CHECKS)/used_unused.tsv,,^FAIL used_spares: .*spare_bus1_nand2_0 output drives nothing; spare_bus1_flop_1 is on no chain)
-	@$(call eco_floorplan_fails,eco_floorplan_chain,$(ECO_CHECKS)/used_chain.tsv,,^FAIL used_spares: .*spare_bus0_flop_3 is in chain 2. listed 3)
-	@$(call eco_floorplan_fails,eco_floorplan_used_missing,$(ECO_CHECKS)/used_missing.tsv,,^FAIL used_spares: .*cannot read)
-	@$(call eco_floorplan_fails,eco_floorplan_high_wire,$(USED_SPARES),tests/cases/floorplan_eco_high_wire.tcl,^FAIL routing_layers)
-
-# SCAN SHIFT ON THE CHANGED NETLIST
-# Against the patched RTL, whose synchronizers include the one that the change adds.
-check-eco-scan: $(ECO)/cli_rsrp_eco.odb $(ECO)/rtl/.patched
-	@mkdir -p $(ECO_CHECKS)
-	@$(used_lists)
-	python3 scripts/scan_shift_sim.py --used $(USED_SPARES) --rtl-dir $(ECO)/rtl --out-dir $(ECO_CHECKS)/scan_shift_eco \
-	    $(ECO)/cli_rsrp_eco.v
-	$(call eco_scan_fails,scan_eco_dropped,$(ECO_CHECKS)/used_dropped.tsv,scan shift: FAIL .*chain 2 passes spare flop spare_bus0_flop_3)
-	$(call eco_scan_fails,scan_eco_unused,$(ECO_CHECKS)/used_unused.tsv,scan shift: FAIL .*used spare spare_bus1_nand2_0 output is unread; used spare spare_bus1_flop_1 is on no chain)
-	$(call eco_scan_fails,scan_eco_used_missing,$(ECO_CHECKS)/used_missing.tsv,scan shift: FAIL: cannot read used list)
-	$(call eco_scan_fails,scan_eco_chain,$(ECO_CHECKS)/used_chain.tsv,scan shift: FAIL .*used spare spare_bus0_flop_3 is in chain 2. listed 3)
-
-# $(call eco_scan_fails,NAME,LIST,LINE): the shift check on the changed netlist with LIST must fail with LINE.
-eco_scan_fails = ! python3 scripts/scan_shift_sim.py --used $(2) --rtl-dir $(ECO)/rtl --out-dir $(ECO_CHECKS)/$(1) \
-    $(ECO)/cli_rsrp_eco.v > $(ECO_CHECKS)/$(1).txt 2>&1 && grep '$(3)' $(ECO_CHECKS)/$(1).txt
-
-# RELEASE 1.3 MUTANTS
-# Hand-chosen mutants of the lines that eco/rtl.patch adds, each in its own copy of the patched RTL, through every
-# bench run of eco/design.json with the simulator. Fails unless every mutant fails a run and the unmutated copy
-# passes them all. About 8 minutes on four cores.
-.PHONY: eco-mutants
-eco-mutants: $(ECO)/rtl/.patched
-	$(PIN) python3 scripts/eco_mutants.py --sim '$(SIM_SWEEP)' --jobs $(THREADS) --out-dir $(ECO)/mutants
-
 # SIGN-OFF
 # Every stage from the RTL to the GDS, the whole sign-off run in both modes at SS, TT and FF, then the
 # project's own checks on the routed netlist and the hand-off views. The own checks run whatever the verdict, and make fails if any
@@ -617,71 +430,23 @@ signoff: gds route check-feed-points
 	$(MAKE) check-views check-views-bad || status=1; \
 	$(MAKE) -j 6 check-clock-slew check-clock-slew-bad || status=1; \
 	$(MAKE) check-spares check-spares-bad check-spare-list check-slvt || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	test $$status -eq 0
-
-# RELEASE 1.3 SIGN-OFF
-# The changed layout's own sign-off configuration, then the project's checks on it: equivalence with the patched
-# RTL, the used spares against their committed list, the spare, floorplan and shift checks with that list, the
-# reset check, the views (with the abstract equal to release 1.2's) and their check, the clock slew, the
-# change's report at every corner and mode, the masks that differ, and the mutants of the new logic. The abstract
-# must equal release 1.2's pin for pin, and one with a rectangle moved must not.
-ECO_REPORTS := $(foreach corner,ss tt ff,$(foreach mode,func shift,$(ECO_CHECKS)/change_$(corner)_$(mode).txt))
-
-$(ECO_CHECKS)/change_%.txt: $(ECO)/cli_rsrp_eco.spef eco/report_change.tcl
-	@mkdir -p $(ECO_CHECKS)
-	CORNER=$(shell echo $* | cut -d_ -f1 | tr a-z A-Z) MODE=$(word 2,$(subst _, ,$*)) NETLIST=$(ECO)/cli_rsrp_eco.v \
-	    SPEF=$(ECO)/cli_rsrp_eco.spef USED_LIST=$(ECO)/used_spares.tsv REPORT=$@ $(PIN) sta -no_splash -exit \
-	    eco/report_change.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-
-eco-report: $(ECO_REPORTS)
-	@grep -h -E ' (path|worst) ' $(ECO_REPORTS)
-
-eco-views: views
-	$(MAKE) check-views VIEWS=$(ECO)/views ROUTED_STAGE=$(ECO)/cli_rsrp_eco ROUTED_GDS=$(ECO)/cli_rsrp_eco.gds \
-	    CHECKS=$(ECO_CHECKS)
-	python3 scripts/lef_equal.py $(ECO)/views/cli_rsrp.lef $(VIEWS)/cli_rsrp.lef
-	sed '0,/^        RECT  /s/^\(        RECT  [0-9.]*\)[0-9] /\15 /' $(ECO)/views/cli_rsrp.lef > $(ECO_CHECKS)/lef_moved.lef
-	! python3 scripts/lef_equal.py $(ECO_CHECKS)/lef_moved.lef $(VIEWS)/cli_rsrp.lef > $(ECO_CHECKS)/lef_moved.txt
-	grep '^lef: FAIL' $(ECO_CHECKS)/lef_moved.txt
-
-eco-clock-slew:
-	$(MAKE) -j 6 check-clock-slew ROUTED_STAGE=$(ECO)/cli_rsrp_eco CHECKS=$(ECO_CHECKS)
-
-# The masks that the change remakes: the released and the changed GDS compared layer by layer.
-eco-masks: $(ECO)/cli_rsrp_eco.gds $(FINAL)/cli_rsrp.gds scripts/gds_layer_diff.py
-	@mkdir -p $(ECO_CHECKS)
-	python3 scripts/gds_layer_diff.py --names $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(FINAL)/cli_rsrp.gds \
-	    $(ECO)/cli_rsrp_eco.gds > $(ECO_CHECKS)/masks.txt
-	tail -n 1 $(ECO_CHECKS)/masks.txt
-
-eco-reset: $(ECO)/cli_rsrp_eco.odb
-	python3 scripts/reset_xcheck.py --netlist $(ECO)/cli_rsrp_eco.v --out-dir $(ECO_CHECKS)/reset
-
-eco-signoff: eco $(ECO)/synth/cli_rsrp.v
-	@mkdir -p $(ECO_CHECKS)
-	status=0; \
-	$(SIGNOFF) run signoff/cli_rsrp_eco.toml $(if $(RECORD),--record) $(if $(RELEASE),--release) \
-	    > $(ECO_CHECKS)/signoff_full.txt 2>&1 || status=1; \
-	tail -n 80 $(ECO_CHECKS)/signoff_full.txt; \
-	grep -q -E '^SIGNOFF (PASS|OPEN)' $(ECO_CHECKS)/signoff_full.txt || status=1; \
-	$(MAKE) $(ECO)/equivalence/pass || status=1; \
-	$(MAKE) check-used-spare-list check-eco-spares check-eco-spares-bad || status=1; \
-	$(MAKE) check-eco-floorplan check-eco-floorplan-bad check-eco-scan eco-reset || status=1; \
-	$(MAKE) eco-views eco-clock-slew eco-report eco-masks || status=1; \
-	$(MAKE) eco-mutants || status=1; \
 	test $$status -eq 0
 
 # CHECKS
 # The floorplan and scan check, on the first legal placement after stitching, and on damaged copies of it,
 # which must fail: one with a macro, a pin and a chain out of place, one on the outline before freeze, one
-# with a functional flop taken out of its chain, the same flop renamed to the spare prefix, and a spare flop
-# stitched into a chain.
+# with a functional flop taken out of its chain, the same flop renamed to the spare prefix, a spare flop
+# stitched into a chain, and a check that stops with an error after its first two PASS lines.
+# $(call floorplan_check,OUTPUT,VARIABLES): the check on the first placement with the environment VARIABLES, its
+# PASS and FAIL lines shown. It fails unless the check exits 0 and ends on its last line, so that a check that
+# stops part way fails however many lines passed before.
+floorplan_check = DEF=$(PLACE)/9_placed.def SCAN_DEF=$(PLACE)/6_scan.def $(2) openroad -no_splash -exit \
+    scripts/check_floorplan.tcl > $(1) 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(1); \
+    test $$status -eq 0 && test "$$(tail -n 1 $(1))" = 'floorplan check: all passed'
+
 check-floorplan: $(PLACE)/9_placed.odb
 	@mkdir -p $(CHECKS)
-	DEF=$(PLACE)/9_placed.def SCAN_DEF=$(PLACE)/6_scan.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan.txt | \
-	    grep -E '^(PASS|FAIL)'
-	@! grep -q '^FAIL' $(CHECKS)/floorplan.txt
+	@$(call floorplan_check,$(CHECKS)/floorplan.txt)
 
 check-floorplan-bad: $(PLACE)/9_placed.odb
 	@mkdir -p $(CHECKS)
@@ -700,6 +465,8 @@ check-floorplan-bad: $(PLACE)/9_placed.odb
 	@grep -q '^FAIL scan_chains: spare_[a-z0-9_]* is named as a spare but in use (QN drives' $(CHECKS)/floorplan_spare_renamed.txt
 	$(call floorplan_damaged,floorplan_spare_stitched)
 	@grep -q '^FAIL scan_chains: chain 15 passes spare flop spare_' $(CHECKS)/floorplan_spare_stitched.txt
+	@! { $(call floorplan_check,$(CHECKS)/floorplan_stopped.txt,DAMAGE=tests/cases/floorplan_stopped.tcl); }
+	@grep -q '^PASS' $(CHECKS)/floorplan_stopped.txt && ! grep -q '^FAIL' $(CHECKS)/floorplan_stopped.txt
 
 # $(call floorplan_damaged,CASE): the check with tests/cases/CASE.tcl applied, its FAIL lines shown.
 floorplan_damaged = DEF=$(PLACE)/9_placed.def SCAN_DEF=$(PLACE)/6_scan.def DAMAGE=tests/cases/$(1).tcl \
@@ -819,15 +586,8 @@ short-reset:
 	python3 scripts/short_reset.py --sim '$(SIM_SWEEP)' --out-dir $(SHORT_RESET)/sweep --lengths=$(SHORT_RESET_LENGTHS) \
 	    --offsets=$(SHORT_RESET_OFFSETS) | tee $(SHORT_RESET)/sweep.txt; exit $${PIPESTATUS[0]}
 
-# Release 1.3's description, bench and coverage on the patched RTL.
-eco-signoff-checks: $(ECO)/rtl/.patched
-	@mkdir -p $(ECO_CHECKS)
-	$(SIGNOFF) run signoff/cli_rsrp_eco.toml --only lock,design,bench,coverage > $(ECO_CHECKS)/signoff.txt 2>&1; status=$$?; \
-	    cat $(ECO_CHECKS)/signoff.txt; test $$status -eq 0 && ! grep -q 'SIGNOFF FAIL' $(ECO_CHECKS)/signoff.txt
-
 ci:
 	$(MAKE) check-log-bad
 	$(MAKE) signoff-checks
-	$(MAKE) eco-signoff-checks
 	$(MAKE) ci-flow
 	$(MAKE) check-scan check-reset
