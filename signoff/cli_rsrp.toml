@@ -75,4 +75,4 @@ reason = "asserted asynchronously: each reaches its domain's reset synchronizer,
 scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
-reason = "in test mode scan_mode holds every synchronized reset inactive, and the raw resets reach only the synchronizers' clears and the output gates"
+reason = "in test mode scan_mode holds every synchronized reset inactive, and the raw resets reach only the synchronizers' clears, the output gates and, for hresetn, the asynchronous clears of the AHB front end's flops, which take no scan data"

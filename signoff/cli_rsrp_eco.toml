@@ -76,7 +76,7 @@ reason = "asserted asynchronously: each reaches its domain's reset synchronizer,
 scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
-reason = "in test mode scan_mode holds every synchronized reset inactive, and the raw resets reach only the synchronizers' clears and the output gates"
+reason = "in test mode scan_mode holds every synchronized reset inactive, and the raw resets reach only the synchronizers' clears, the output gates and, for hresetn, the asynchronous clears of the AHB front end's flops, which take no scan data"
 
 # METAL-ONLY CHANGE
 # Release 1.3 is release 1.2's routed layout with ERRORS[5] and the new ID made from its spare cells. Every cell,
