@@ -32,7 +32,6 @@ package cli_rsrp_model_pkg;
     bit [63:0] profile [128];
     bit profile_written [128];
     bit [4:0] errors;
-    int revision = 12;                        // 13 adds ERRORS[5] and ID 0x02
     bit held;                                 // ERRORS[5], ingress held
 
     // LAST SYMBOL, BY RESOURCE INDEX
@@ -89,19 +88,19 @@ package cli_rsrp_model_pkg;
         held = 1'b0;
     endfunction
 
-    // REGISTERS OF THE REVISION
+    // ID AND ERROR BITS
     function bit [31:0] id_register();
-      return {(revision >= 13) ? 8'h02 : 8'h01, 12'h000, 4'd5, 8'(lanes)};
+      return {8'h02, 12'h000, 4'd5, 8'(lanes)};
     endfunction
 
     function bit [5:0] error_bits();
-      return (revision >= 13) ? 6'h3F : 6'h1F;
+      return 6'h3F;
     endfunction
 
     // One clk cycle of the tone stream as the ports show it. A first tone that waits outside a symbol waits
     // for a residual set, except through the reset and the cycle after it, when tone_ready has not yet risen.
     function void ingress_cycle(bit offered, bit first, bit ready, bit inside_symbol, bit leaving_reset);
-      if (revision >= 13 && offered && first && !ready && !inside_symbol && !leaving_reset)
+      if (offered && first && !ready && !inside_symbol && !leaving_reset)
         held = 1'b1;
     endfunction
 

@@ -74,7 +74,6 @@ module cli_rsrp_tb;
   // RUN STATE
   string test_name = "random";
   int seed = 1;
-  int revision = 13;             // release 1.2 or 1.3
   scoreboard board = null;
   int lanes = 8;
   config_set pending = null;     // what the pending registers should hold
@@ -2052,6 +2051,177 @@ module cli_rsrp_tb;
     check_state("after the held flag checks");
   endtask
 
+  // WRITES IN THE DATA PHASE OF A COMMIT WRITE
+  // The address phase of the second write is the data phase of the COMMIT write, before the request has left
+  // the bus side. The variants with an IDLE cycle between the two writes serve as a control.
+  task automatic test_commit_pipeline();
+    config_set old_cfg = new();
+    config_set next = new();
+    ahb_op_t ops [$];
+    logic [31:0] data;
+    string what;
+    int last;
+    int symbol;
+    bit second_commit;
+    bit gap;
+
+    old_cfg.r[0] = '{en: 1'b1, start: random_range(0, 400), len: 12 * random_range(3, 30), u: random_range(0, 29),
+                     v: random_range(0, 1), ncs: random_range(0, 11), offset: random_range(0, 1023)};
+    next.r[1] = '{en: 1'b1, start: 12, len: 48, u: 2, v: 1, ncs: 3, offset: 4};
+
+    for (int variant = 0; variant < 4; variant++) begin
+      second_commit = variant[0];
+      gap = variant[1];
+      what = $sformatf("%s %s a COMMIT write", string'(second_commit ? "COMMIT write" : "RES_CFG0 write"),
+                       string'(gap ? "one IDLE cycle after" : "in the data phase of"));
+
+      // old configuration active, next one pending, no commit outstanding
+      commit(old_cfg);
+      write_config(next);
+      read_expect(ADDR_COMMIT, 32'h0, $sformatf("%s: COMMIT before it", what));
+
+      // back-to-back transfers
+      ops.delete();
+      ops.push_back(make_op(1'b1, ADDR_COMMIT, $urandom));
+      if (gap)
+        ops.push_back(make_op(1'b0, ADDR_STATUS, 32'd0, 3'b010, 2'b00));
+      if (second_commit)
+        ops.push_back(make_op(1'b1, ADDR_COMMIT, $urandom));
+      else
+        ops.push_back(make_op(1'b1, res_addr(1, 0), 32'h803C_0064));
+      board.by_tag[(current_tag + 1) & 15] = next.copy();
+      ahb_run(ops);
+      symbol = board.symbols.size();
+      fork
+        send_symbol(next, TONES);
+      join_none
+
+      last = ops.size() - 1;
+      for (int i = 0; i < last; i++)
+        if (ops[i].error || ops[i].aborted || ops[i].waits != 0)
+          fail($sformatf("%s: transfer %0d to %h was not a zero-wait OKAY", what, i, ops[i].addr));
+      if (ops[last].aborted || !ops[last].error || ops[last].waits != 1)
+        fail($sformatf("%s: %s with %0d wait states, expected the two-cycle ERROR", what, string'(ops[last].aborted ?
+                       "aborted" : (ops[last].error ? "ERROR" : "OKAY")), ops[last].waits));
+
+      // nothing changed, and exactly one copy
+      read_expect(ADDR_COMMIT, 32'h1, $sformatf("%s: COMMIT after it", what));
+      check_pending($sformatf("after a %s", what));
+      finish_commit(next);
+      repeat (1000)
+        @(posedge clk);
+      reg_read(ADDR_STATUS, data);
+      if ((data & ~32'h4) !== {24'd0, 4'(current_tag), 4'b0010})
+        fail($sformatf("%s: STATUS long after the copy: %h, expected tag %0d active, busy or not", what, data,
+                       current_tag));
+      read_expect(ADDR_COMMIT, 32'h0, $sformatf("%s: COMMIT long after the copy", what));
+
+      // the symbol is measured with the next configuration
+      wait_quiet();
+      check_state(what);
+      if (!board.arrival_order.exists(symbol) || board.arrival_order[symbol].size() != 1 ||
+          board.arrival_order[symbol][0] != 1 || board.last_word[1][47:44] != 4'(current_tag))
+        fail($sformatf("%s: symbol %0d was not measured with the committed configuration alone", what, symbol));
+    end
+  endtask
+
+  // STATUS AND SYMBOLS ACROSS A COMPUTE RESET
+  // Each reset point runs twice at the same phases of both clocks. The first pass reads STATUS in every cycle
+  // and finds the first read that shows STATUS[3]. The second alternates STATUS and SYMBOLS so that a SYMBOLS
+  // read falls on that cycle, which neither neighbouring STATUS read can place.
+  localparam int RESET_POINTS = 6;
+  localparam int RESET_SYMBOLS = 40;       // measured before each reset
+
+  // tag 3 and RESET_SYMBOLS measured symbols
+  task automatic reset_reads_setup(config_set cfg);
+    tone_frame frames [$];
+    for (int c = 0; c < 3; c++)
+      commit(cfg, 1'b1, c == 0);
+    for (int s = 0; s < RESET_SYMBOLS; s++)
+      frames.push_back(make_frame(cfg, cfg.span()));
+    send_frames(frames);
+    wait_quiet();
+    check_state("before the reset");
+  endtask
+
+  // Reads in every hclk cycle from an aligned edge, SYMBOLS where pick is set and STATUS elsewhere, while rst_n
+  // falls delay after that edge and stays low for 32 clk cycles. Gives the read data, when each data phase ended
+  // and when rst_n fell after the aligned edge.
+  task automatic reset_reads_burst(realtime delay, bit pick [RESET_READS], output logic [31:0] data [RESET_READS],
+                                   output realtime ended [RESET_READS], output realtime offset);
+    bus_request request = new();
+    realtime aligned;
+    realtime phase;
+    foreach (pick[i])
+      request.ops.push_back(make_op(1'b0, pick[i] ? ADDR_SYMBOLS : ADDR_STATUS));
+    wait_aligned_edge();
+    aligned = $realtime - 0.1;
+    bus_queue.push_back(request);
+    #(delay - 0.1);
+
+    // A fall within 0.1 ns of a clk edge moves off it. Both passes of a point move alike.
+    phase = $realtime - clk_rise_time;
+    if (phase < 0.1 || phase > clk_period - 0.1)
+      #0.2;
+    offset = $realtime - aligned;
+    pulse_rst_n(0.0);
+    while (!request.done)
+      @(posedge hclk);
+
+    // The master takes the request at the edge after the aligned one, so read i ends 3 + i edges after it
+    foreach (request.ops[i]) begin
+      if (request.ops[i].error || request.ops[i].aborted || request.ops[i].waits != 0)
+        fail($sformatf("read %0d of %h around rst_n was not a zero-wait OKAY", i, request.ops[i].addr));
+      data[i] = request.ops[i].rdata;
+      ended[i] = aligned + real'(3 + i) * hclk_period;
+    end
+  endtask
+
+  task automatic test_reset_reads();
+    config_set cfg = new();
+    bit pick [RESET_READS];
+    logic [31:0] data [RESET_READS];
+    realtime ended [RESET_READS];
+    realtime delay;
+    realtime offset;
+    int first;
+    int last;
+    int known_first;
+    int known_last;
+    int r = random_range(0, 4);
+
+    cfg.r[r] = '{en: 1'b1, start: 0, len: 36, u: random_range(0, 29), v: random_range(0, 1),
+                 ncs: random_range(0, 11), offset: random_range(0, 1023)};
+
+    // Earlier tests of the run leave a tag and a count, so the points start from a compute reset
+    wait_quiet();
+    @(posedge clk);
+    #(clk_period / 2.0);
+    pulse_rst_n();
+    wait_compute_ready();
+    for (int point = 0; point < RESET_POINTS; point++) begin
+      delay = (5.0 + (real'(point) + real'($urandom_range(900, 100)) / 1000.0) / real'(RESET_POINTS)) * hclk_period;
+
+      // STATUS in every cycle, then SYMBOLS in the first cycle of STATUS[3] and every second cycle around it
+      for (int pass = 0; pass < 2; pass++) begin
+        reset_reads_setup(cfg);
+        foreach (pick[i])
+          pick[i] = pass == 1 && (i % 2) == (known_first % 2);
+        reset_reads_burst(delay, pick, data, ended, offset);
+        reset_view::check(pick, data, ended, rst_fall_time, RESET_SYMBOLS, (pass == 1) ? known_first : -1,
+                          (pass == 1) ? known_last : -1, $sformatf("reset point %0d, %s", point, string'((pass == 1) ?
+                          "alternating" : "STATUS only")), first, last);
+        if (pass == 0) begin
+          known_first = first;
+          known_last = last;
+        end
+        wait_compute_ready();
+      end
+      $display("reset point %0d, rst_n falling %0.3f ns after an aligned edge: STATUS[3] from read %0d to %0d",
+               point, offset, first, last);
+    end
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] id;
@@ -2060,16 +2230,12 @@ module cli_rsrp_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
-    void'($value$plusargs("revision=%d", revision));
     void'($urandom(seed));
     hclk_phase = real'($urandom_range(2499, 1)) / 1000.0;
     pending = new();
     board = new(8);
-    board.model.revision = revision;
-    $display("test %s seed %0d revision %0d clk %0.5f ns hclk %0.3f ns phase %0.3f ns", test_name, seed, revision,
-             clk_period, hclk_period, hclk_phase);
-    if (!(revision inside {12, 13}))
-      fail($sformatf("no release has revision %0d", revision));
+    $display("test %s seed %0d clk %0.5f ns hclk %0.3f ns phase %0.3f ns", test_name, seed, clk_period, hclk_period,
+             hclk_phase);
 
     fork
       run_clk();
@@ -2114,22 +2280,29 @@ module cli_rsrp_tb;
     case (test_name)
       "random": test_random();
       "backpressure": test_backpressure();
-      "reset_compute": test_reset_compute();
+      "reset_compute": begin
+        test_reset_compute();
+        test_reset_reads();
+      end
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
       "first_access": test_first_access();
       "errors": begin
         test_errors();
         test_estimate_peak();
-        if (revision >= 13)
-          test_held();
+        test_held();
       end
-      "commit_traffic": test_commit_traffic();
+      "commit_traffic": begin
+        test_commit_traffic();
+        test_commit_pipeline();
+      end
       "workload": test_workload();
       "cancel": test_cancel();
       "order": test_order();
       "profile": test_profile();
       "estimate_peak": test_estimate_peak();
+      "commit_pipeline": test_commit_pipeline();
+      "reset_reads": test_reset_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2144,8 +2317,7 @@ module cli_rsrp_tb;
     words = board.check_profile_reads();
     $display("reports checked %0d, profile words checked %0d, symbols measured %0d, cycles %0d, time %0.0f ns",
              board.reports_checked, words, measured_total, clk_cycles, $realtime);
-    if (revision >= 13)
-      $display("first tone held off in %0d cycles", held_cycles);
+    $display("first tone held off in %0d cycles", held_cycles);
     if (board.reports_checked == 0 && test_name != "first_access")
       fail("no report was checked");
     if (fail_count > 0)

@@ -418,6 +418,66 @@ package cli_rsrp_tb_pkg;
 
   endclass
 
+  // STATUS AND SYMBOLS ACROSS A COMPUTE RESET
+  // A class, like the bus client, so that the checks are not copied into the test that calls them.
+  localparam int RESET_READS = 32;
+
+  class reset_view;
+    // Reads before the fall give the old values and reads after the release give 0. In between, STATUS[7:4] and
+    // SYMBOLS are old or 0 until STATUS[3] reads 1, and 0 from then on. Gives the first and last reads that show
+    // STATUS[3]. The second pass takes them from the first (known_first and known_last), since a SYMBOLS read can
+    // be the first.
+    static function void check(bit pick [RESET_READS], logic [31:0] data [RESET_READS],
+                               realtime ended [RESET_READS], realtime fall, int old_symbols, int known_first,
+                               int known_last, string what, output int first, output int last);
+      logic [31:0] old_status = {24'd0, 4'd3, 4'b0010};
+      string read;
+      bit in_reset;
+
+      first = known_first;
+      last = known_last;
+      if (known_first < 0)
+        foreach (data[i])
+          if (data[i][3]) begin
+            if (first < 0)
+              first = i;
+            last = i;
+          end
+      if (first < 3 || ended[first - 1] < fall || ended[0] > fall || last < first || last > RESET_READS - 3)
+        fail($sformatf("%s: the reads did not cover the reset (STATUS[3] from read %0d to %0d)", what, first, last));
+
+      foreach (data[i]) begin
+        read = $sformatf("%s, %s read %0d%s: %h", what, string'(pick[i] ? "SYMBOLS" : "STATUS"), i,
+                         string'((i == first) ? " (first cycle of STATUS[3])" : ""), data[i]);
+        in_reset = i >= first && i <= last;
+        if (!pick[i]) begin
+          if (data[i][3] != in_reset)
+            fail($sformatf("%s, STATUS[3] expected %0d from reads %0d to %0d", read, in_reset, first, last));
+          if (data[i][31:8] !== 24'd0 || data[i][2] !== 1'b0 || data[i][0] !== 1'b0)
+            fail($sformatf("%s, expected only [7:4], [3] and [1] in use", read));
+          if (ended[i] < fall && data[i] !== old_status)
+            fail($sformatf("%s, expected %h before the reset", read, old_status));
+          else if (i < first && !(data[i][7:4] inside {4'd0, 4'd3}))
+            fail($sformatf("%s, tag neither old nor 0", read));
+          else if (in_reset && data[i][7:4] !== 4'd0)
+            fail($sformatf("%s, [7:4] must read 0 while bit 3 is 1", read));
+          else if (i > last && data[i] !== 32'd0)
+            fail($sformatf("%s, expected 0 after the reset", read));
+        end
+        else begin
+          if (data[i][31:16] !== 16'd0)
+            fail($sformatf("%s, upper half not 0", read));
+          if (ended[i] < fall && data[i] !== 32'(old_symbols))
+            fail($sformatf("%s, expected %0d before the reset", read, old_symbols));
+          else if (i < first && data[i] !== 32'(old_symbols) && data[i] !== 32'd0)
+            fail($sformatf("%s, neither %0d nor 0", read, old_symbols));
+          else if (i >= first && data[i] !== 32'd0)
+            fail($sformatf("%s, must read 0 %s", read, string'(in_reset ? "while STATUS[3] is 1" : "after the reset")));
+        end
+      end
+    endfunction
+  endclass
+
   // SCOREBOARD
   // One model per compute-domain epoch. A symbol is handed to the model when its first report
   // arrives, because only the report's configuration tag says which configuration measured it.
