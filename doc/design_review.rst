@@ -121,8 +121,10 @@ covers the fault.
    * - R18
      - A second COMMIT write while one is outstanding toggles the request and loses the handshake.
      - serious
-     - ERROR, and the request is not toggled.
-     - errors
+     - ERROR, and the request is not toggled. The commit counts as outstanding from the COMMIT write's data
+       phase, so a COMMIT or RES_CFG write issued back to back behind it is refused too.
+     - errors; commit_traffic (a COMMIT and a RES_CFG0 write in the COMMIT write's data phase, and one IDLE
+       cycle after it)
    * - R19
      - The order is undefined for a skipped resource and for equal RSRPs.
      - minor
@@ -223,16 +225,16 @@ covers the fault.
        leaves the ingress through a spare BUFx2 and is repeated by a spare BUFx2 in the hub cluster, half way to
        the bus strip. The event's path is timed with the other new paths.
      - the changed layout's sign-off at SS, TT and FF, and ``make eco-report``, which gives each new net's
-       transition (run ``release_1_3``)
+       transition (run ``release_1_3``, commit b68bf51)
    * - E2
      - The floorplan check and the scan shift simulation fail on any prefixed flop in a chain, and "a spare
        stitched into chain 15" is a bad input that must fail, which is exactly the 1.3 netlist.
      - serious
-     - One committed list of used spares (``doc/spare_cells_used.tsv``: name, function, chain) is read by the spare
+     - One committed list of used spares (``eco/spare_cells_used.tsv``: name, function, chain) is read by the spare
        check, the floorplan check and the shift simulation. A prefixed flop in a chain that is not on the list
        still fails.
      - the earlier bad inputs, and a list with a used spare left off, which must fail each check (run
-       ``release_1_3``)
+       ``release_1_3``, commit b68bf51)
    * - E3
      - The sign-off's frozen clock tree item compares cells, places and sinks, and its layers item only the
        layers named, while an incremental route moves neighbours and clock trunks. A moved ``clk`` trunk would
@@ -243,7 +245,7 @@ covers the fault.
        wiring into the released DEF. The frozen table names every routing layer and via, and excepts only the
        changed nets, by name.
      - the changed layout's frozen check, and its clock slew, port-register skew and hold against release 1.2
-       (run ``release_1_3``)
+       (run ``release_1_3``, commit b68bf51)
    * - E4
      - A spare scan flop has no reset, and the compute side's error flags reset synchronously. With ERRORS[5]
        set and ``rst_n`` held for 32 cycles, no event and no clear occur, so the flag would read 1 after the
@@ -253,14 +255,15 @@ covers the fault.
        compute reset branch is one input of the held-start gate and of the flag's AO22.
      - the bench's revision 1.3 runs set ERRORS[5], assert ``rst_n`` alone and read the register in the first
        cycle after the reset, on the RTL and on the changed netlist (sign-off bench and gatesim), and the
-       equivalence proofs (run ``release_1_3``)
+       equivalence proofs (run ``release_1_3``, commit b68bf51)
 
 R21 and R22 came from the first whole sign-off run on the routed layout, and the specification's floorplan
 section was changed to match. R23 to R26 came from the closure and hand-off pass. S1 to S5 came from a
 review of the spare-cell plan for release 1.2 against the flow, the project's checks and the sign-off command's
 help, before the spare stage was written. E1 to E4 came from a review of the plan for the metal-only change of
 release 1.3 against the RTL, the spare list, the layout, the project's checks and the sign-off command's help,
-before the change stage was written.
+before the change stage was written. Release 1.4 builds that change from the RTL on a new layout, so E1 to E4
+apply to the metal-only change of release 1.3 alone, whose stage and checks run at commit b68bf51.
 
 RTL assertions, active in every run:
 
