@@ -52,7 +52,7 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/cli_rsrp.v))
 $(eval $(call layout_stage,2_macros,macros,$(PLACE)/1_floorplan.odb))
-$(eval $(call layout_stage,3_pins,pins,$(PLACE)/2_macros.odb))
+$(eval $(call layout_stage,3_pins,pins,$(PLACE)/2_macros.odb,flow/pin_places.tsv))
 $(eval $(call layout_stage,4_taps,taps,$(PLACE)/3_pins.odb))
 $(eval $(call layout_stage,5_grid,power_grid,$(PLACE)/4_taps.odb))
 $(eval $(call layout_stage,6_scan,scan_swap,$(PLACE)/5_grid.odb))

@@ -22,14 +22,26 @@ foreach port $tone_ports {
 place_pin -pin_name clk -layer M5 -location [list [expr {[snap [expr {$notch_x / 2}] 0.048] + 0.012}] 0] \
     -force_to_die_boundary
 
-# REPORT STREAM
-# On the west edge of the west arm, below the profile SRAM and beside the peak and report logic.
-set_io_pin_constraint -pin_names [get_ports {rpt_*}] -region left:[expr {$notch_y + 1}]-[expr {$core_top - 24}]
-
-# BUS, RESETS AND SCAN
-# On the south edge: the AHB-Lite side west of the compute clock, under its strip, and scan east of it.
-set_io_pin_constraint -pin_names [get_ports {ahb_* hclk hresetn}] -region bottom:4-[expr {$notch_x / 2 - 4}]
-set_io_pin_constraint -pin_names [get_ports {rst_n scan_*}] -region bottom:[expr {$notch_x / 2 + 4}]-[expr {$notch_x - 4}]
-place_pins -hor_layers M4 -ver_layers M5
+# REPORT STREAM, BUS, RESETS AND SCAN
+# The report pins stand on the west edge of the west arm, below the profile SRAM and beside the peak and report
+# logic. The AHB-Lite pins, hclk and hresetn stand on the south edge west of the compute clock, under the bus
+# strip, and rst_n and scan east of it. The pin placer chose their order within those spans from the data flow
+# for release 1.2, and they stay where it put them, so that every later layout keeps the abstract that the top
+# routes to. flow/pin_places.tsv holds them, written by scripts/pin_table.py from that release's routed DEF.
+set placed 0
+set table [open flow/pin_places.tsv]
+while {[gets $table line] >= 0} {
+    lassign [split $line "\t"] name layer x y width height
+    if {[string match "#*" $name] || $name eq "name" || [lsearch -exact $tone_ports $name] >= 0 || $name eq "clk"} {
+        continue
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+}
+close $table
+set expected [expr {[llength [get_ports *]] - [llength $tone_ports] - 1}]
+if {$placed != $expected} {
+    error "pin table places $placed pins, the design has $expected besides the tone pins and clk"
+}
 
 save_stage 3_pins
