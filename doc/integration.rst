@@ -357,28 +357,24 @@ that fails it. A change:
   ``SI`` on the spare's ``QN``; the chain then inverts once more and grows by one flop
 - reroutes only the nets that it touched, and is signed off again with the spare list updated for the cells taken
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is release 1.2 changed in the metal layers alone. Software sees two differences:
+Release 1.4 is a new layout of the whole block, built from the RTL with the frozen outline, pins, floorplan,
+grid and constraints. Software sees release 1.3's function, with two faults of the AHB-Lite side mended:
 
 - ERRORS[5] (ingress held) is set when a ``tone_first`` waits for a free residual set, and cleared by writing 1
-  to it, like bits 0 to 4. It shows that the engine fell behind the symbol rate and the FFT output buffer backed
-  up. In release 1.2 the bit reads 0.
-- ID[31:24] reads 0x02 (0x01 in releases 1.0 to 1.2), so software can tell the two apart.
+  to it, like bits 0 to 4. ID[31:24] reads 0x02, as in release 1.3, so the ID does not tell the two apart.
+- A RES_CFG or COMMIT write issued back to back behind a COMMIT write gets ERROR and changes nothing. In release
+  1.3 and earlier it completed with OKAY and could reach the pending registers while the commit copied them.
+- STATUS[7:4] and SYMBOLS read 0 in every cycle in which STATUS[3] reads 1. In release 1.3 and earlier the first
+  such cycle could show the tag and count from before the compute reset.
 
-Nothing else changes at the ports: the pins, their shapes and order, the outline, the clocks, the budgets and the
-scan ports are those of release 1.2, and the abstract LEF of release 1.3 is equal to release 1.2's, pin for pin
-and in its obstructions (the writer lists the supply pins at another place in the file).
-The Liberty models, netlist, SPEF and constraints are remade from the changed layout. The change remakes the
-masks of M2 to M7 and V1 to V6. The base layers, M1, V7, M8, V8 and M9 are those of release 1.2, so a wafer
-held before metal can take it. The change used 24 spares (``doc/spare_cells_used.tsv``), and 834 are left. The
-bus strip's west cluster (``bus0``) has no spare flop left, and the engine specification (section Spare cells)
-gives the reach that the rest leave.
-
-The change's routed DEF ships with the views of release 1.3 (``cli_rsrp_routed.def.gz``), and its SHA-256 and
-the GDS's are in ``runs/release_1_3.sha256``. A later change starts from it as this one started from release
-1.2's.
+The pins, their shapes and order, the outline, the clocks, the budgets and the scan ports are those of release
+1.3. Every mask is new, base layers included, so a wafer held before metal for release 1.3 cannot take release
+1.4. All 858 spares are unused again, at the places that ``doc/spare_cells.tsv`` gives for this layout, and a
+metal-only change of release 1.4 starts from its routed DEF, which ships with the views
+(``cli_rsrp_routed.def.gz``), as release 1.3's started from release 1.2's.
 
 What was not checked
 --------------------
@@ -390,6 +386,6 @@ What was not checked
   in each of R0, MY, MX and R180 and for four copies around one pocket; supply landing, timing and a
   congested top were not tried there (run ``top_access``).
 - The static drop assumes the landings described; the modem's own grid drop was not computed.
-- drc ran on sampled windows of each release GDS: on release 1.2's and on release 1.3's, 41 passing seeded
+- drc ran on sampled windows of each release GDS: on the GDS of releases 1.2, 1.3 and 1.4, 41 passing seeded
   draws cover all 258 windows of about 10 um that hold part of the L (run ``drc_coverage``). The deck judges
   the rules that stock blocks keep; lvs ran on the whole block.

@@ -459,70 +459,6 @@ The 858 cells take 106 um2 of sites, 0.48% of the L's core. The 53% starting uti
 netlist before the spares go in, so it is unchanged. Area, leakage at TT, clock power and utilization against
 release 1.1 are given in the run record of release 1.2.
 
-Release 1.3 change
-~~~~~~~~~~~~~~~~~~
-
-Release 1.3 adds ERRORS[5] (ingress held) and raises ID[31:24] to 0x02, in the metal layers of release 1.2 alone
-(interface description, sections Tone stream and Registers). The RTL of release 1.2 stays frozen, and the change
-is a patch to a copy of it (``eco/rtl.patch``):
-
-* ``tone_ingress`` registers ``held_err``, set in every cycle in which ``tone_valid`` and ``tone_first`` are 1,
-  ``tone_ready`` is 0 and both sets are claimed. Just after reset ``tone_ready`` is 0 with both sets free, and
-  inside a symbol it is 1, so neither counts.
-* ``config_regs`` takes it as the sixth error event. ``error_flags[5]`` is set and cleared as bits 0 to 4, the
-  clear handshake carries a sixth mask bit, and a synchronizer of its own (``u_held_sync``) brings the flag to
-  ``hclk``, where it reads at bit 5 of ERRORS.
-* ``ahb_slave`` passes ``ahb_hwdata[5]`` as the sixth mask bit, and ID[31:24] is 0x02.
-
-The change stage (``eco/metal_change.tcl``) starts from the routed DEF of release 1.2, after ``make`` has found it
-and the GDS equal to the release hashes. It takes 24 spares, each the nearest free one of its kind in its
-cluster, wires them and routes only the nets it touches. No cell is added, removed, moved or resized. The
-committed list ``doc/spare_cells_used.tsv`` gives each used spare with its function and, for a flop, its chain.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 52
-
-   * - cluster
-     - spares
-     - function
-   * - ``ingress0``
-     - 1 flop, 2 NAND2, 2 NOR2, 1 AO22, 1 BUFx2
-     - ``held_err``: its D is the AND of the offered first tone, ``tone_ready`` low, both sets busy and the
-       compute reset released. The BUFx2 drives the event off towards the bus strip.
-   * - ``hub0``
-     - 1 BUFx2
-     - repeater, half way along the 170 um from the ingress to the bus strip
-   * - ``bus0``
-     - 1 ``clk`` flop, 3 ``hclk`` flops, 4 INVx1, 1 INVx2, 2 NOR2, 2 AO22, 1 BUFx2, 1 OAI22, 1 NAND2
-     - ``error_flags[5]`` with its clear term and reset, the held mask bit with its load multiplexer and a hold
-       delay on ``ahb_hwdata[5]``, the two synchronizer stages, the ERRORS[5] read term ahead of the
-       ``ahb_hrdata[5]`` port buffer, and the ID bits 24 (the inverse of its read multiplexer, without the ID
-       term) and 25 (a NAND of its read multiplexer with the ID decode)
-
-Spare flops have no reset, so the compute reset branch is one input of the gates in front of ``held_err`` and
-``error_flags[5]``, as the synchronous reset of the RTL has it. The held mask bit and the synchronizer stages have
-no reset in the RTL either. The read terms go ahead of the existing port buffers, and the three gates that drove
-the buffers of ``ahb_hrdata[5]``, ``[24]`` and ``[25]`` before are left without a load. The new port registers (``held_err``, the held mask bit
-and the last synchronizer stage) are the spare flops whose clock arrives nearest the mean of their clock's
-registers, within 12 ps, against the 30 ps bound.
-
-Each new flop joins a chain of its own clock after the nearest chain flop on the same clock leaf: ``held_err`` in
-chain 12, ``error_flags[5]`` in chain 2 and the three ``hclk`` flops in chain 15, which grows to 372 flops. The
-chains of ``clk`` hold at most 562 flops.
-
-The stage turns every net that the change does not touch into special wiring with its shapes as they are,
-which the router leaves alone, routes the 57 changed nets (24 new, the nets that new gates read or whose pins
-moved, the scan nets at the five insertion points and the tie nets that gave up inputs) and splices their wiring
-into the released DEF. Every other line of the DEF stays as released. The masks that the change remakes are M2 to
-M7 and V1 to V6. The base layers, M1, V7, M8, V8 and M9 are unchanged (run record of release 1.3).
-
-After the change 834 spares are left. ``bus0`` has no spare flop of either clock. The reach bound holds for the
-spares as inserted, and the spare check gives the reach left by the unused spares: within 45 um for inverters and
-buffers (40.2 um), two-input gates (37.8 um) and complex gates (38.5 um), and 46.1 um for flops. Of the registers,
-4 of ``clk`` and 48 of ``hclk`` (those of the bus strip's west end, worst 51.9 um) now have their nearest spare
-flop of their clock beyond 45 um, in ``bus1``.
-
 Cycle budget
 ------------
 
