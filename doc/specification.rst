@@ -397,7 +397,13 @@ registers after the first global placement, so it follows the data flow as the p
 "By halves" splits a group's registers at the median of its longer extent until there is one part for each
 cluster. A residual row is 42 um tall and its pin channels are the only rows among its SRAMs, so each channel has a
 cluster of its own, at the mean of the residual buffer's registers in that channel. A cluster is a block four rows
-tall (about 4.5 um wide) on legal sites, at the free place nearest to its anchor. None stands in the notch, in an
+tall (about 4.5 um wide) on legal sites, at the free place nearest to its anchor.
+
+A unit's gates spread wider than its registers, so the anchors are then held to the reach. Every logic cell of
+the global placement outside the notch is measured against them, and while one stands more than 38 um from
+every anchor the nearest anchor is pulled toward it until it is within. The 7 um left of the 45 um bound cover
+the cluster's own extent, legalization and the cells that later repairs add. On the release layout this pulls
+``fifo0`` 13.5 um north, to the gates at the west edge below the profile SRAM, and ``peak1`` 2.6 um west. None stands in the notch, in an
 SRAM's 2 um halo, in the 4 um between the two pairs of a row (all halo), or within 1.5 um of the compute clock's
 trunk, which rises from the ``clk`` pin to the notch's level. Every spare and tie cell is fixed.
 

@@ -173,6 +173,73 @@ foreach {name units count mode} $cluster_plan {
     }
 }
 
+# REACH
+# The anchors follow the registers, but a unit's gates spread wider than its registers: on one layout a group of
+# gates at the west edge below the profile SRAM stood 47 um from every spare. Every placed logic cell is measured
+# against the anchors, between centres along the axes, and while one stands beyond the goal the nearest anchor
+# is pulled toward it until it is within. The goal leaves 7 um of the 45 um bound for the cluster's own extent,
+# legalization and the cells that later repairs add. Cells that global placement left in the notch, such as its
+# repair buffers, are not measured, since legalization moves them into the L.
+set reach_goal 38.0
+set logic_points {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / (2.0 * $dbu)}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / (2.0 * $dbu)}]
+    if {$x > $notch_x && $y > $notch_y} {
+        continue
+    }
+    lappend logic_points [list $x $y]
+}
+
+proc farthest_cell {points clusters} {
+    set worst 0.0
+    set far {}
+    set nearest -1
+    foreach point $points {
+        lassign $point x y
+        set best 1e9
+        set best_index -1
+        set index 0
+        foreach cluster $clusters {
+            set distance [expr {abs($x - [lindex $cluster 1]) + abs($y - [lindex $cluster 2])}]
+            if {$distance < $best} {
+                set best $distance
+                set best_index $index
+            }
+            incr index
+        }
+        if {$best > $worst} {
+            set worst $best
+            set far $point
+            set nearest $best_index
+        }
+    }
+    return [list $worst $far $nearest]
+}
+
+for {set round 0} {$round < 40} {incr round} {
+    lassign [farthest_cell $logic_points $clusters] worst far nearest
+    if {$worst <= $reach_goal} {
+        break
+    }
+    lassign [lindex $clusters $nearest] name anchor_x anchor_y
+    lassign $far x y
+    set pull [expr {($worst - $reach_goal + 0.01) / $worst}]
+    lset clusters $nearest 1 [expr {$anchor_x + ($x - $anchor_x) * $pull}]
+    lset clusters $nearest 2 [expr {$anchor_y + ($y - $anchor_y) * $pull}]
+    puts [format "spare reach: %s pulled from (%.2f, %.2f) to (%.2f, %.2f) um for a cell at (%.2f, %.2f), %.1f um away" \
+              $name $anchor_x $anchor_y [lindex $clusters $nearest 1] [lindex $clusters $nearest 2] $x $y $worst]
+}
+if {$worst > $reach_goal} {
+    error [format "spare reach: a cell at (%.2f, %.2f) stays %.1f um from every anchor" {*}$far $worst]
+}
+puts [format "spare reach: every one of %d logic cells within %.1f um of an anchor" [llength $logic_points] $worst]
+
 # ROWS AND WHAT STANDS IN THEM
 # Free row spans are taken by row, in database units. The SRAMs' halos, the fixed taps, the notch (which has no
 # rows) and what the floorplan keeps clear are out: the 4 um between the two pairs of a row, which is all
