@@ -7,7 +7,7 @@ buffer in the notch of the copy's L. These notes give what chip integration need
 registers are described in the interface description (CLI SRS-RSRP engine interface), and the function in the
 engine specification (CLI SRS-RSRP engine specification).
 
-Figures are from the release 1.2 sign-off run of the final layout (run ``release_1_2``), whose record run on a
+Figures are from the release 1.4 sign-off run of the final layout (run ``release_1_4``), whose record run on a
 clean clone gave the same figures, unless a line names another run. Every figure that involves the SRAMs (their
 timing, power and the IR drop) rests on the
 abstract SRAM views, which have typical timing only and no power of their own, and is an estimate.
@@ -187,14 +187,14 @@ configuration's feed points). A denser grid or a pad over the straps can only lo
      - VSS
    * - block's own drop from the landings, limit 3%
      - 2.66% (18.6 mV)
-     - 2.60% (18.2 mV)
+     - 2.55% (17.8 mV)
    * - left for the modem's grid down to the landings
      - 0.34% (2.4 mV)
-     - 0.40% (2.8 mV)
+     - 0.45% (3.2 mV)
 
 The drops of the two levels add, so the modem's grid must deliver each landing within the remainder. That is
 tight: each SRAM is counted at its Liberty's power plus the 1.5 mW budget (about 4.3 mW an SRAM), so the block's
-figure is an estimate on the high side. Power at TT on the sustained workload is 57.2 mW, 38.5 mW of it in the
+figure is an estimate on the high side. Power at TT on the sustained workload is 57.1 mW, 38.5 mW of it in the
 SRAMs (estimate).
 
 Clocks
@@ -215,21 +215,20 @@ its launch and capture clocks to that mean insertion delay.
      - FF
    * - ``clk``
      - 1017.25 ps
-     - 244.0 ps
-     - 180.9 ps
-     - 145.4 ps
+     - 245.1 ps
+     - 181.5 ps
+     - 145.6 ps
    * - ``hclk``
      - 2.5 ns
-     - 105.1 ps
-     - 77.6 ps
-     - 62.0 ps
+     - 122.2 ps
+     - 89.0 ps
+     - 69.9 ps
 
 The budgets, of the period on each side of the pin: tone stream 360 ps, report stream 510 ps, AHB-Lite 1.1 ns of
-2.5 ns, and scan 40% of the 10 ns shift period. Registers at the ports are within 17.8 ps of the mean arrival
-at SS. Clock skew inside the block is 26.6 ps. Every pin of both clock networks, buffers, clock gates and SRAM
+2.5 ns, and scan 40% of the 10 ns shift period. Registers at the ports are within 6.1 ps of the mean arrival
+at SS. Clock skew inside the block is 14.2 ps. Every pin of both clock networks, buffers, clock gates and SRAM
 and register clock pins alike, stays within the 60 ps clock-path transition limit of the constraints at SS, TT
-and FF: the worst is 50.4 ps at SS, and the worst register clock pin 32.7 ps at TT and 44.7 ps at SS (run
-``release_1_2``). The top's own tree up to the clock pins should keep to the same limit.
+and FF: the worst is 49.2 ps at SS, and the worst register clock pin 32.2 ps at TT and 44.6 ps at SS. The top's own tree up to the clock pins should keep to the same limit.
 
 Resets
 ------
@@ -269,14 +268,14 @@ recovery time, tabled over the pin's input transition. At a sharp input edge it 
      - ``rst_n``, rise / fall (ps)
      - ``hresetn``, rise / fall (ps)
    * - SS
-     - 174.4 / 165.0
-     - 56.3 / 50.2
+     - 170.0 / 159.5
+     - 58.8 / 52.4
    * - TT
-     - 121.7 / 120.3
-     - 39.5 / 36.2
+     - 118.3 / 115.1
+     - 41.9 / 38.4
    * - FF
-     - 92.2 / 93.7
-     - 30.5 / 28.6
+     - 89.2 / 89.1
+     - 32.9 / 30.8
 
 ``cli_rsrp_top.sdc``, read by the top beside the models, bounds the delay to both reset pins of every copy to
 1 ns with ``set_max_delay -ignore_clock_latency``, which replaces the recovery check there, and cuts hold through
@@ -288,7 +287,7 @@ Scan
 ----
 
 Sixteen chains, stitched by location: chains 0 to 14 shift on ``clk`` (561 or 562 flops each) and chain 15 on
-``hclk`` (369 flops), 8,792 scan flops in all. The chain outputs invert (ASAP7 scan flops have only QN). The 27
+``hclk`` (372 flops), 8,797 scan flops in all. The chain outputs invert (ASAP7 scan flops have only QN). The 27
 flops outside the chains are the reset synchronizers and the AHB front end's flops with asynchronous reset. The
 88 spare flops (see below) stay outside the chains while unused.
 

@@ -129,6 +129,19 @@ length, and it does:
 A simulator that is missing, a one-second time-out, a line that does not parse and a run that stops after one of
 two points were each tried once by hand, and each failed the check.
 
+Release 1.4
+-----------
+
+``make short-reset`` ran again in the working build at commit 39cf73c, on the RTL of release 1.4 (release 1.3's
+patch and the two mends), in 6 minutes 55 seconds. The result is the same: all 17,780 points, every length of
+32 or more matches at the ports, the copy with the datapath clock gate shut in reset fails, and below 32 edges
+only the pulse that spans no clock edge differs, at the same 10 of 508 offsets.
+
+.. code-block:: text
+
+    17780 points of 17780; below length 32 (reported, not failed) 10 differ at a port and 440 have simulator messages
+    short reset: PASS
+
 What was not covered
 --------------------
 
