@@ -150,7 +150,7 @@ views: $(foreach corner,ss tt ff,$(VIEWS)/cli_rsrp_$(corner).lib $(VIEWS)/cli_rs
 # A metal-only change starts from the routed DEF of the release build, which ships compressed with the views.
 # Routed databases stay out of the repository, so the SHA-256 of the released DEF and GDS are kept in runs/, and
 # check-release compares a build with them. Against the hashes of release 1.1 it must fail on both files.
-RELEASE_HASHES ?= runs/release_1_2.sha256
+RELEASE_HASHES ?= runs/release_1_4.sha256
 
 $(VIEWS)/cli_rsrp_routed.def.gz: $(ROUTED_STAGE).odb
 	@mkdir -p $(VIEWS)
