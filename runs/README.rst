@@ -261,6 +261,31 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - SIGNOFF PASS at both levels; drc 0 on 62 windows, lvs clean
      - unchanged; 0 cells added, removed, resized or moved
+   * - `release_1_4 <release_1_4.rst>`_, working build, first layout of the mended RTL
+     - every stage from the RTL, sign-off and own checks; the abstract compared with release 1.3's
+     - +41.0
+     - 0
+     - +6.7 (FF)
+     - 0
+     - sign-off passes but the record (wire and excepted endpoints moved by more than 2%); 162 pin blocks of
+       the abstract differ from release 1.3's
+     - 53.03% at first placement
+   * - `release_1_4 <release_1_4.rst>`_, clean clone of commit 39cf73c (RECORD=1), pins of release 1.2
+     - record sign-off, own checks, views
+     - +57.0
+     - 0
+     - +5.7 (FF)
+     - 0
+     - SIGNOFF PASS; the spare check fails the reach bound (48.7 um, 116 logic cells over 45 um)
+     - 53.03% at first placement
+   * - `release_1_4 <release_1_4.rst>`_, clean clones of commits c7deeb0 (RECORD=1) and c8c446f (RELEASE=1)
+     - release sign-off with the anchors held to the reach, own checks, hand-off views
+     - +28.4
+     - 0
+     - +7.0 (FF)
+     - 0
+     - SIGNOFF PASS under the release bars; drc 0 on 62 windows, lvs clean; spare reach 38.5 um
+     - 53.03% at first placement, before the spares
    * - `short_reset <short_reset.rst>`_, commit 7ef0bba, make short-reset
      - compute resets of 0 to 34 edges during a measurement, RTL
      - 
