@@ -43,7 +43,7 @@ Data flow and units
      - function
      - cells at L = 8, estimate
    * - ``tone_ingress``
-     - tone stream, set selection, tone counter, framing and overrun errors
+     - tone stream, set selection, tone counter, framing, overrun and held-start errors
      - 500
    * - ``residual_buffer``
      - two sets of four ``sram_256x32`` (bank = tone mod 4, address = tone div 4), port steering
@@ -397,15 +397,15 @@ registers after the first global placement, so it follows the data flow as the p
 "By halves" splits a group's registers at the median of its longer extent until there is one part for each
 cluster. A residual row is 42 um tall and its pin channels are the only rows among its SRAMs, so each channel has a
 cluster of its own, at the mean of the residual buffer's registers in that channel. A cluster is a block four rows
-tall (about 4.5 um wide) on legal sites, at the free place nearest to its anchor.
+tall (about 4.5 um wide) on legal sites, at the free place nearest to its anchor. None stands in the notch, in an
+SRAM's 2 um halo, in the 4 um between the two pairs of a row (all halo), or within 1.5 um of the compute clock's
+trunk, which rises from the ``clk`` pin to the notch's level. Every spare and tie cell is fixed.
 
 A unit's gates spread wider than its registers, so the anchors are then held to the reach. Every logic cell of
 the global placement outside the notch is measured against them, and while one stands more than 38 um from
 every anchor the nearest anchor is pulled toward it until it is within. The 7 um left of the 45 um bound cover
 the cluster's own extent, legalization and the cells that later repairs add. On the release layout this pulls
-``fifo0`` 13.5 um north, to the gates at the west edge below the profile SRAM, and ``peak1`` 2.6 um west. None stands in the notch, in an
-SRAM's 2 um halo, in the 4 um between the two pairs of a row (all halo), or within 1.5 um of the compute clock's
-trunk, which rises from the ``clk`` pin to the notch's level. Every spare and tie cell is fixed.
+``fifo0`` 13.5 um north, to the gates at the west edge below the profile SRAM, and ``peak1`` 2.6 um west.
 
 Reach
 ~~~~~
@@ -693,7 +693,10 @@ tone count T (1 to 816) is the number of tones stored.
 The ingress writes a new symbol into the lowest free set. It judges this on the set state before the release of
 that cycle, so a set that the engine frees in the cycle of a ``tone_first`` is not taken by that symbol. A
 ``tone_first`` that discards an open symbol reuses the open symbol's set. The ingress raises the framing and
-overrun pulses whether or not a configuration is active, and one overrun pulse for every dropped tone.
+overrun pulses whether or not a configuration is active, and one overrun pulse for every dropped tone. It raises
+the held-start pulse (ERRORS[5]) in every cycle in which ``tone_valid`` and ``tone_first`` are 1, ``tone_ready``
+is 0 and both sets are claimed. Just after reset ``tone_ready`` is 0 with both sets free, and inside a symbol it
+is 1, so neither counts.
 
 * The enabled resources run in descending order of their ordering RSRP, and ties go to the lower index.
 * The ordering RSRP of a resource is the RSRP it reported in the latest measured symbol under the active
