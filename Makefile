@@ -316,12 +316,14 @@ check-clock-slew-bad: $(CLOCK_SLEW_INPUTS) tests/cases/clock_slew_weak_branch.tc
 # The deck runs on 62 of the die's 306 windows a draw, and favours windows with more layout, so the draws follow
 # the layout a little. On the release 1.2 GDS, the first 21 seeds of the release 1.1 list were drawn, and a
 # greedy cover of the windows that 86 probed draws placed gave the rest: 14 more seeds of that list and six new
-# ones (2004 and up). Each draw runs on the final GDS in a folder of its own, and scripts/drc_windows.py counts the
-# windows of the L that these passing draws cover, and fails while one is left; one draw alone must fail it.
+# ones (2004 and up). On the release 1.4 GDS those 41 left three windows, and three seeds of 48 probed draws
+# (3001 and up, stopped once their clips were written) add them. Each draw runs on the final GDS in a folder of
+# its own, and scripts/drc_windows.py counts the windows of the L that these passing draws cover, and fails while
+# one is left; one draw alone must fail it.
 # Only draws made after the GDS count, so the default draw of an earlier sign-off run is left out. Not part of
 # CI: a draw takes about 10 to 15 minutes on 3 or 4 cores.
 DRC_SEEDS := 2 4 5 6 7 10 15 18 21 23 24 32 36 37 39 42 43 44 45 48 51 52 78 81 88 89 90 103 104 181 187 201 \
-    1011 1019 1111 2004 2011 2014 2024 2027 2037
+    1011 1019 1111 2004 2011 2014 2024 2027 2037 3003 3017 3040
 DRC_CORES ?= 4
 DRC_CONFIG := signoff/cli_rsrp.toml
 DRC_GDS := $(FINAL)/cli_rsrp.gds
