@@ -385,6 +385,6 @@ What was not checked
   in each of R0, MY, MX and R180 and for four copies around one pocket; supply landing, timing and a
   congested top were not tried there (run ``top_access``).
 - The static drop assumes the landings described; the modem's own grid drop was not computed.
-- drc ran on sampled windows of each release GDS: on the GDS of releases 1.2, 1.3 and 1.4, 41 passing seeded
-  draws cover all 258 windows of about 10 um that hold part of the L (run ``drc_coverage``). The deck judges
+- drc ran on sampled windows of each release GDS: on the GDS of releases 1.2 and 1.3, 41 passing seeded draws,
+  and on release 1.4's 44, cover all 258 windows of about 10 um that hold part of the L (run ``drc_coverage``). The deck judges
   the rules that stock blocks keep; lvs ran on the whole block.

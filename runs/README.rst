@@ -221,13 +221,14 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 
      - 
      - one answered by a test and a bound, three proved
-   * - `drc_coverage <drc_coverage.rst>`_, release 1.1, 1.2 and 1.3 GDS, seeded drc draws
+   * - `drc_coverage <drc_coverage.rst>`_, release 1.1, 1.2, 1.3 and 1.4 GDS, seeded drc draws
      - sign-off drc
      - 
      - 
      - 
      - 
-     - 0 on 44 seeded draws (1.1), on 41 (1.2) and on 41 (1.3); all 258 windows of the L covered on each GDS
+     - 0 on 44 seeded draws (1.1), on 41 (1.2), on 41 (1.3) and on 44 (1.4); all 258 windows of the L covered on
+       each GDS
      - 
    * - `release_1_1 <release_1_1.rst>`_, clean clones of commits 3ae2593 (RECORD=1) and 72585f7 (RELEASE=1)
      - release sign-off, own checks and hand-off views

@@ -596,6 +596,324 @@ eco-drc-draws`` ran end to end. The four unplaced clips each hold one cell and n
 window.
 
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout, so every mask differs and its GDS (SHA-256 ``60c0b57f...``, the same file from the
+working build and the clean clones of the record and release runs) needs draws of its own. All draws ran in the
+working build at that GDS, through the rule of ``make drc-draws``: the 41 seeds of releases 1.2 and 1.3 first,
+four to five at a time on 3 cores each, beside the record and release runs and the continuous integration run.
+Seeds 52, 78 and 81 ran twice, since one make had read the folder before another wrote their results; the
+second runs stand. Every draw passed, each with no marker outside the rule classes that stock blocks break too
+(13 to 16 classes a draw, 28,196 to 31,646 markers, which the command notes and does not judge). Times are as the
+draws ran, 552 to 983 s.
+
+On the new layout the 41 seeds covered 255 of the 258 windows of the L and left (1, 16), (10, 8) and (13, 5). A
+draw writes its 62 clips about a minute after it starts, so 48 further seeds (3001 to 3048) were started in a
+scratch folder on one core each, stopped once their clips were written, and counted with
+``scripts/drc_windows.py``. Seed 3003 places (13, 5), seeds 3017 and 3024 place (1, 16), and seeds 3040, 3045
+and 3046 place (10, 8). The lowest of each, 3003, 3017 and 3040, joined the list and ran in full on 4 cores.
+The probes ran no deck and count for nothing.
+
+The table gives the windows of the L that each draw placed, in the order of the seed list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Verdict, time
+     - Stock markers (not judged)
+     - Windows of the L placed
+     - New
+     - Covered so far
+   * - 2
+     - PASS, 772 s
+     - 29,552
+     - 62
+     - 62
+     - 62
+   * - 4
+     - PASS, 746 s
+     - 29,137
+     - 62
+     - 44
+     - 106
+   * - 5
+     - PASS, 663 s
+     - 29,805
+     - 62
+     - 30
+     - 136
+   * - 6
+     - PASS, 676 s
+     - 30,327
+     - 62
+     - 16
+     - 152
+   * - 7
+     - PASS, 641 s
+     - 29,066
+     - 62
+     - 14
+     - 166
+   * - 10
+     - PASS, 620 s
+     - 29,936
+     - 62
+     - 13
+     - 179
+   * - 15
+     - PASS, 966 s
+     - 31,646
+     - 62
+     - 10
+     - 189
+   * - 18
+     - PASS, 983 s
+     - 30,106
+     - 62
+     - 4
+     - 193
+   * - 21
+     - PASS, 779 s
+     - 29,153
+     - 61
+     - 5
+     - 198
+   * - 23
+     - PASS, 793 s
+     - 30,086
+     - 62
+     - 7
+     - 205
+   * - 24
+     - PASS, 781 s
+     - 31,278
+     - 61
+     - 2
+     - 207
+   * - 32
+     - PASS, 695 s
+     - 29,944
+     - 62
+     - 6
+     - 213
+   * - 36
+     - PASS, 681 s
+     - 29,736
+     - 62
+     - 4
+     - 217
+   * - 37
+     - PASS, 727 s
+     - 30,037
+     - 62
+     - 3
+     - 220
+   * - 39
+     - PASS, 729 s
+     - 31,307
+     - 62
+     - 2
+     - 222
+   * - 42
+     - PASS, 670 s
+     - 29,896
+     - 62
+     - 3
+     - 225
+   * - 43
+     - PASS, 664 s
+     - 29,260
+     - 62
+     - 2
+     - 227
+   * - 44
+     - PASS, 721 s
+     - 30,438
+     - 62
+     - 1
+     - 228
+   * - 45
+     - PASS, 700 s
+     - 29,381
+     - 62
+     - 0
+     - 228
+   * - 48
+     - PASS, 843 s
+     - 29,051
+     - 62
+     - 3
+     - 231
+   * - 51
+     - PASS, 870 s
+     - 30,332
+     - 62
+     - 3
+     - 234
+   * - 52
+     - PASS, 740 s
+     - 30,217
+     - 62
+     - 1
+     - 235
+   * - 78
+     - PASS, 703 s
+     - 30,589
+     - 62
+     - 1
+     - 236
+   * - 81
+     - PASS, 825 s
+     - 29,145
+     - 62
+     - 1
+     - 237
+   * - 88
+     - PASS, 849 s
+     - 31,118
+     - 61
+     - 1
+     - 238
+   * - 89
+     - PASS, 724 s
+     - 30,061
+     - 62
+     - 1
+     - 239
+   * - 90
+     - PASS, 705 s
+     - 29,969
+     - 62
+     - 1
+     - 240
+   * - 103
+     - PASS, 651 s
+     - 30,200
+     - 62
+     - 1
+     - 241
+   * - 104
+     - PASS, 658 s
+     - 30,482
+     - 62
+     - 1
+     - 242
+   * - 181
+     - PASS, 703 s
+     - 30,109
+     - 62
+     - 1
+     - 243
+   * - 187
+     - PASS, 730 s
+     - 29,671
+     - 62
+     - 2
+     - 245
+   * - 201
+     - PASS, 693 s
+     - 29,349
+     - 62
+     - 2
+     - 247
+   * - 1011
+     - PASS, 680 s
+     - 28,196
+     - 62
+     - 1
+     - 248
+   * - 1019
+     - PASS, 784 s
+     - 30,209
+     - 62
+     - 1
+     - 249
+   * - 1111
+     - PASS, 774 s
+     - 28,685
+     - 61
+     - 2
+     - 251
+   * - 2004
+     - PASS, 814 s
+     - 29,981
+     - 62
+     - 1
+     - 252
+   * - 2011
+     - PASS, 811 s
+     - 29,789
+     - 62
+     - 0
+     - 252
+   * - 2014
+     - PASS, 928 s
+     - 30,218
+     - 62
+     - 1
+     - 253
+   * - 2024
+     - PASS, 927 s
+     - 28,995
+     - 62
+     - 1
+     - 254
+   * - 2027
+     - PASS, 664 s
+     - 29,173
+     - 62
+     - 1
+     - 255
+   * - 2037
+     - PASS, 709 s
+     - 31,275
+     - 62
+     - 0
+     - 255
+   * - 3003
+     - PASS, 563 s
+     - 30,807
+     - 62
+     - 1
+     - 256
+   * - 3017
+     - PASS, 552 s
+     - 29,944
+     - 62
+     - 1
+     - 257
+   * - 3040
+     - PASS, 559 s
+     - 30,280
+     - 62
+     - 1
+     - 258
+
+``make drc-draws DRC_CORES=5`` then ran end to end in the working build at commit faf1fa6 with the Makefile's
+list of 44 seeds. It found every draw passed and up to date, and the count on all 44 (4 minutes 30 seconds)
+exited 0:
+
+.. code-block:: text
+
+   build/drc/seed21/drc: 62 windows, 1 unplaced: window61.gds (32 short shapes, as near to (14, 9) as to (15, 9))
+   build/drc/seed24/drc: 62 windows, 1 unplaced: window61.gds (32 short shapes, at (15, 9) with another clip)
+   build/drc/seed88/drc: 62 windows, 1 unplaced: window61.gds (32 short shapes, as near to (14, 9) as to (15, 9))
+   build/drc/seed1111/drc: 62 windows, 1 unplaced: window61.gds (32 short shapes, at (15, 9) with another clip)
+   windows drawn together: 258 of the L's 258 (100%), 306 in the bounding box; 4 clips unplaced
+   windows of the L not drawn or unplaced: 0
+
+Before it, the same count on seed 4 alone failed, as the target requires:
+
+.. code-block:: text
+
+   FAIL: 196 windows of the L are not covered
+
+So every window of the L has passed the deck in at least one draw on the release 1.4 GDS. The four unplaced
+clips each hold one cell and nothing else, and count for no window.
+
+
 Release 1.1
 -----------
 

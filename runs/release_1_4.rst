@@ -122,8 +122,7 @@ bad inputs, ``make views`` and the view check:
 
 - ``make signoff RECORD=1`` on commit c7deeb0 (30 minutes), which renewed release 1.4's rows of
   ``runs/signoff.csv`` and passed every part;
-- ``make signoff RELEASE=1`` on commit c8c446f, which adds only that record to c7deeb0 (about 40 minutes,
-  beside four drc draws).
+- ``make signoff RELEASE=1`` on commit c8c446f, which adds only that record to c7deeb0, and passed every part.
 
 The verdict of the release run, in the order the checks ended:
 
@@ -158,8 +157,9 @@ Both clones and the working build wrote the same routed DEF and GDS, which are `
     255e7e3176a54d803e6bebde5c6ed58c4f0a2a52c6030f35b5150c46ad0e669e  place/13_eco.def
     60c0b57f9fbe5c22d4af341bbc935c0ef81fce052753bbf51a31c5cda3dd4cee  final/cli_rsrp.gds
 
-The release run's ``build/views/cli_rsrp_routed.def.gz`` is the released DEF from which a metal-only change
-starts. It is not committed, and ships with the views.
+The release run's ``build/views/cli_rsrp_routed.def.gz`` (SHA-256 ``62a26137...``, 10.1 MB) is the released DEF
+from which a metal-only change starts. It is not committed, and ships with the views. The release run took 40
+minutes, beside four drc draws and the continuous integration run.
 
 Project checks
 --------------
@@ -186,10 +186,16 @@ five trial tops on it.
 Not done in these runs
 ----------------------
 
-- drc ran on the default draw of 62 windows in each sign-off run, and passed. The 41 seeded draws of ``make
-  drc-draws`` ran on the working build's GDS, the same file as these runs' (run ``drc_coverage``, section
-  Release 1.4).
-- ``make mutant-proofs`` and the second mutant draw were not run on release 1.4's RTL. ``make short-reset`` was
-  (run ``short_reset``).
+- drc ran on the default draw of 62 windows in each sign-off run, and passed. The seeded draws of ``make
+  drc-draws`` ran on the working build's GDS, the same file as these runs', not in the clean clones: the 41
+  seeds of release 1.3 left three windows of the L, three more seeds cover them, and all 44 pass (run
+  ``drc_coverage``, section Release 1.4).
+- ``make mutant-proofs`` was not run on release 1.4's RTL. The second mutant draw was, in the working build at
+  commit fe4f171 (``signoff run signoff/cli_rsrp.toml --only mutants --seed 2``, 14 minutes): 27 of 30 over all
+  modules and 13 of 20 in control, one short of the bar as before, with the same seven control survivors as in
+  run ``mutant_proofs_third`` (91, 92, 97, 99, 107, 108 and 109, at the same lines but one, which moved down a
+  line). Its three survivors over all modules (17, a clock gate's test enable inverted; 26, bit 7 of the report
+  word held at 0; 28, ``hold_valid`` of the residual buffer held at 1) pass that part's bar and were not examined
+  in this pass. ``make short-reset`` ran again too (run ``short_reset``).
 - The ID register still reads 0x02, so software cannot tell release 1.4 from 1.3; no change to it was asked for.
 
