@@ -183,6 +183,11 @@ at 0. ``scripts/lef_equal.py`` found the abstract equal to release 1.3's (a rebu
 release 1.2 DEF and GDS matched their hashes), and ``make check-top-access`` passed all eight copies of the
 five trial tops on it.
 
+The accumulator loop was timed apart on the working build's netlist and SPEF of this layout, with the
+functional constraints at SS and propagated clocks, by a ``report_checks`` in the timer to the D pins of the
+336 accumulator registers of the six lanes (a query typed for this record, not a project script). The worst path
+starts at lane 0's ``term_first`` and ends at ``accumulator_q[8]``, with +92.7 ps (release 1.2: +95.3 ps).
+
 Not done in these runs
 ----------------------
 

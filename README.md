@@ -67,7 +67,7 @@ estimate) and is an estimate. Earlier releases remain at their commits below.
 | Starting utilization 53%, outline fixed at RTL freeze | 53.03% of the L at the first placement of the scan netlist, before the spares; outline goal 27,823 um2 (27,750 to 27,900) | floorplan check, goals, runs `outline_53`, `release_1_4` |
 | Signals on M1 to M7, M8 and M9 for power | signals and clocks on M2 to M7; M7 also has supply straps | routing check, run `first_route` |
 | About 50,000 cells, L of 6, 8 or 12 | L = 6; 55,878 logic cells from synthesis, 62,137 placed cells after the tree and repair, 858 of them spares | runs `synthesis_lanes`, `release_1_4` |
-| Accumulator loop in one cycle | RTL assertion, holds in every bench run; the paths into the accumulators are timed with every other path (+95.3 ps or more at SS in release 1.2, not measured apart on release 1.4) | bench, runs `release_1_2`, `release_1_4` |
+| Accumulator loop in one cycle | RTL assertion, holds in every bench run; at SS every path into the accumulators has +92.7 ps or more | bench, run `release_1_4` |
 | Residual read to write-back at most 8 cycles | exactly 5 cycles, RTL assertion | bench |
 | Four neighbors within 4 ((24/L + 1) 816 + 64) cycles | 16,476 cycles against 16,576 at L = 6 (margin 100) | bench run `workload` |
 | Static IR drop at most 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.55%, fed where the modem's grid lands on the M9 straps every 50 um; estimate | run `release_1_4` |
