@@ -93,8 +93,9 @@ spare check failed the reach bound:
         logic cells over 45 um
 
 The anchors stand at the mean of their units' registers, and with the new netlist the upper peak registers sat
-further east, so ``peak1`` moved 15 um east and a group of 64 gates at the west edge below the profile SRAM was
-left 46 to 48.7 um from every spare. The spare stage now holds the anchors to the reach: it measures every logic
+further east, so ``peak1`` moved 15 um east, and the gates at the west edge below the profile SRAM (x 4 to 8 um,
+y 137 to 141 um) were left up to 48.7 um from the nearest spare of a kind (49 to 116 logic cells over 45 um,
+by kind). The spare stage now holds the anchors to the reach: it measures every logic
 cell of the global placement outside the notch against them and pulls the nearest anchor toward any cell more
 than 38 um away, which moved ``fifo0`` 13.5 um north and ``peak1`` 2.6 um west. A first try that put each
 anchor at the centre of its part's extent passed too, but moved ``ingress0`` 24 um away from the tone pins and
