@@ -134,8 +134,9 @@ Open:
   were not examined (runs `mutant_proofs_third`, `default_survivors`). On release 1.4's RTL the second draw again
   catches 13 of 20, with the same seven survivors (91, 92, 97, 99, 107, 108, 109); `make mutant-proofs` was not
   run again on it (run `release_1_4`).
-- The bound on the regenerated estimate (survivor 28, numbered 30 in release 1.4's draw) is computed on the arithmetic of the specification, not
-  proved on the RTL; the RTL's match to that arithmetic rests on the bench (run `default_survivors`).
+- The bound on the regenerated estimate (survivor 28, numbered 30 in release 1.4's draw) is computed on the
+  arithmetic of the specification, not proved on the RTL; the RTL's match to that arithmetic rests on the bench
+  (run `default_survivors`).
 - The abstract's `SIZE` is the bounding box of the L, since LEF has no other outline and the kit's technology LEF
   has no OVERLAP layer, so a top's placer sees the notch as taken; the integration notes say what the top must do.
   The abstract states no `SYMMETRY`, and a placer that holds a macro to its LEF symmetry was not tried with the
