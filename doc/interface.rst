@@ -229,7 +229,7 @@ An ERROR response takes two cycles: ``ahb_hreadyout`` 0 with ``ahb_hresp`` 1, th
 Other register reads and writes complete with zero wait states. A PROFILE_LO read and an ERRORS write insert wait
 states until the ``clk`` side has answered, because the request and the acknowledge each pass a two-flop
 synchronizer. A PROFILE_LO read also waits for a ``clk`` cycle without an engine write to the profile SRAM and then
-takes about 3 ``clk`` cycles. Once the logic behind the front end has left reset, the wait is at most 6 ``hclk``
+takes about 3 ``clk`` cycles. Once the logic behind the front end has left reset, the wait is at most 7 ``hclk``
 cycles for an ERRORS write and 12 for a PROFILE_LO read at the rated clocks. Unused read data bits are 0.
 
 Register map
@@ -314,7 +314,8 @@ bits     field
 =======  ====================================================================
 [0]      commit outstanding
 [1]      a configuration is active
-[2]      engine busy: a full symbol is waiting for the engine or being measured
+[2]      engine busy: the engine is measuring a symbol. Between two symbols it is 0 for one ``clk`` cycle,
+         even when the next symbol is waiting.
 [3]      compute domain in reset
 [7:4]    configuration tag of the active configuration
 =======  ====================================================================
@@ -409,7 +410,8 @@ Where requests meet
        tells which, within the limit given in the next row.
    * - PROFILE_LO reads while the engine rewrites a resource's 24 tap entries
      - Each entry is whole and correct, but the entries can come from two symbols. The counts tell two writes of
-       a resource apart only if fewer than 256 measured symbols and no compute reset lie between them.
+       a resource apart only if fewer than 255 measured symbols and no compute reset lie between them (symbols n
+       and n + 256 carry the same count).
    * - COMMIT write while the engine is busy
      - The commit stays outstanding until the engine boundary after the current symbol's last write-back. The
        current symbol ends with the old configuration, and the next symbol to start uses the new one.
