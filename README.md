@@ -109,6 +109,9 @@ Closed:
 - Release 1.4: the two faults of release 1.3 mended in the RTL, each with a bench test that fails on release
   1.3's RTL and passes after, the floorplan check that fails when it stops part way, and the layout built
   again with the pins of release 1.2 (run `release_1_4`).
+- The interface description after release 1.4 (commit f440ff1): the profile counts tell two writes apart only
+  if fewer than 255 measured symbols lie between them, STATUS[2] is 0 for one `clk` cycle between two symbols,
+  and an ERRORS write waits at most 7 `hclk` cycles. The block and its views are unchanged.
 - DRC on every window of the L of the release 1.4 GDS (SHA-256 `60c0b57f...`): the 44 seeds of `make drc-draws`
   each pass on it and together cover all 258 windows that hold part of the L; the target ran end to end in the
   working build at that GDS. The 41 seeds of releases 1.2 and 1.3 left three windows on the new layout, and three
