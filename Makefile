@@ -12,7 +12,7 @@ SYNTH := $(BUILD)/synth
 PLACE := $(BUILD)/place
 CHECKS := $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route gds views check-release check-release-bad check-views check-views-bad check-top-access check-top-access-bad check-log-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
+.PHONY: synth floorplan place cts route gds views check-release check-release-bad check-views check-views-bad check-top-access check-top-access-bad check-log-bad check-bench-bad check-clock-slew check-clock-slew-bad drc-draws signoff feed-points check-feed-points check-floorplan check-floorplan-bad check-scan check-reset signoff-checks ci-flow ci \
     picture mutant-proofs short-reset FORCE
 .DELETE_ON_ERROR:
 
@@ -278,6 +278,29 @@ check-top-access-bad: $(VIEWS)/cli_rsrp.lef
 # The log check that every synthesis and router step passes must fail on a bad log of each kind it looks for.
 check-log-bad:
 	@$(call log_cases,$(CHECKS)/log_cases)
+
+# BENCH ON BAD RTL
+# Bench tests that must fail on a copy of the RTL with a patch from tests/bench, each with the named checks among
+# its errors: release 1.3's commit decision and status read, and a COMMIT write answered with ERROR that still
+# starts a second copy, which the single-copy check must see. A patch that changes only a comment must fail the
+# case, since the bench passes it.
+# $(call bench_case,NAME,TEST): the bench's TEST on the RTL patched by tests/bench/NAME.diff; the expected
+# error patterns follow as --expect options.
+bench_case = python3 scripts/bench_case.py --patch tests/bench/$(1).diff --test $(2) --seed 8 \
+    --out-dir $(CHECKS)/bench_cases/$(1)
+
+check-bench-bad:
+	@mkdir -p $(CHECKS)/bench_cases
+	$(call bench_case,commit_busy_late,commit_pipeline) \
+	    --expect 'RES_CFG0 write in the data phase .*OKAY with 0 wait states' \
+	    --expect '^pending configuration after a RES_CFG0 write'
+	$(call bench_case,commit_replay,commit_pipeline) \
+	    --expect '^COMMIT write in the data phase of a COMMIT write: STATUS long after the copy'
+	$(call bench_case,status_unmasked,reset_reads) \
+	    --expect 'STATUS read [0-9]+ .first cycle of STATUS.3.* must read 0' \
+	    --expect 'SYMBOLS read [0-9]+ .first cycle of STATUS.3.* must read 0'
+	! $(call bench_case,comment_only,commit_pipeline) --expect . > $(CHECKS)/bench_cases/comment_only.txt
+	grep '^bench case comment_only: FAIL (the bench passed the bad input' $(CHECKS)/bench_cases/comment_only.txt
 
 # CLOCK TREE SLEW
 # The slew at every pin of both clock networks, at SS, TT and FF in both modes, on the final netlist and its
@@ -589,7 +612,7 @@ short-reset:
 	    --offsets=$(SHORT_RESET_OFFSETS) | tee $(SHORT_RESET)/sweep.txt; exit $${PIPESTATUS[0]}
 
 ci:
-	$(MAKE) check-log-bad
+	$(MAKE) check-log-bad check-bench-bad
 	$(MAKE) signoff-checks
 	$(MAKE) ci-flow
 	$(MAKE) check-scan check-reset
