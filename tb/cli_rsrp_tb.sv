@@ -2053,27 +2053,64 @@ module cli_rsrp_tb;
 
   // WRITES IN THE DATA PHASE OF A COMMIT WRITE
   // The address phase of the second write is the data phase of the COMMIT write, before the request has left
-  // the bus side. The variants with an IDLE cycle between the two writes serve as a control.
+  // the bus side. The variants with an IDLE cycle between the two writes serve as a control. The RES_CFG writes
+  // in the data phase take each word once, in a random order, and every RES_CFG write goes to a resource that the
+  // pending configuration enables and changes a writable bit, so one that got through would show in the pending
+  // registers and in the measurement.
+  typedef struct {
+    bit second_commit;
+    bit gap;
+    int resource;
+    int word;
+  } pipeline_variant_t;
+
   task automatic test_commit_pipeline();
     config_set old_cfg = new();
-    config_set next = new();
+    config_set next;
+    pipeline_variant_t variants [$];
+    pipeline_variant_t others [$];
+    int words [$] = '{0, 1, 2};
     ahb_op_t ops [$];
     logic [31:0] data;
+    logic [31:0] wdata;
+    logic [11:0] addr;
     string what;
     int last;
     int symbol;
-    bit second_commit;
-    bit gap;
+    int r;
 
     old_cfg.r[0] = '{en: 1'b1, start: random_range(0, 400), len: 12 * random_range(3, 30), u: random_range(0, 29),
                      v: random_range(0, 1), ncs: random_range(0, 11), offset: random_range(0, 1023)};
-    next.r[1] = '{en: 1'b1, start: 12, len: 48, u: 2, v: 1, ncs: 3, offset: 4};
 
-    for (int variant = 0; variant < 4; variant++) begin
-      second_commit = variant[0];
-      gap = variant[1];
-      what = $sformatf("%s %s a COMMIT write", string'(second_commit ? "COMMIT write" : "RES_CFG0 write"),
-                       string'(gap ? "one IDLE cycle after" : "in the data phase of"));
+    // Every word in the data phase, then both COMMIT variants and one RES_CFG control in a random order. The
+    // RES_CFG writes come first because a write that gets through desynchronizes the tag that later variants
+    // expect, and their errors must not push its own out of the printed ones.
+    words.shuffle();
+    foreach (words[i])
+      variants.push_back('{second_commit: 1'b0, gap: 1'b0, resource: random_range(0, 4), word: words[i]});
+    others.push_back('{second_commit: 1'b1, gap: 1'b0, resource: random_range(0, 4), word: 0});
+    others.push_back('{second_commit: 1'b1, gap: 1'b1, resource: random_range(0, 4), word: 0});
+    others.push_back('{second_commit: 1'b0, gap: 1'b1, resource: random_range(0, 4), word: random_range(0, 2)});
+    others.shuffle();
+    variants = {variants, others};
+
+    foreach (variants[v]) begin
+      r = variants[v].resource;
+      next = new();
+      next.randomize_resource(r, 36, 240);
+      if (variants[v].second_commit) begin
+        addr = ADDR_COMMIT;
+        wdata = $urandom;
+        what = "COMMIT write";
+      end
+      else begin
+        addr = res_addr(r, variants[v].word);
+        wdata = changed_word(variants[v].word, next.word(r, variants[v].word));
+        what = $sformatf("RES_CFG%0d write", variants[v].word);
+      end
+      what = $sformatf("%s %s a COMMIT write", what, string'(variants[v].gap ? "one IDLE cycle after" :
+                       "in the data phase of"));
+      $display("commit pipeline: %s, %h to %h, pending%s", what, wdata, addr, next.text());
 
       // old configuration active, next one pending, no commit outstanding
       commit(old_cfg);
@@ -2083,12 +2120,9 @@ module cli_rsrp_tb;
       // back-to-back transfers
       ops.delete();
       ops.push_back(make_op(1'b1, ADDR_COMMIT, $urandom));
-      if (gap)
+      if (variants[v].gap)
         ops.push_back(make_op(1'b0, ADDR_STATUS, 32'd0, 3'b010, 2'b00));
-      if (second_commit)
-        ops.push_back(make_op(1'b1, ADDR_COMMIT, $urandom));
-      else
-        ops.push_back(make_op(1'b1, res_addr(1, 0), 32'h803C_0064));
+      ops.push_back(make_op(1'b1, addr, wdata));
       board.by_tag[(current_tag + 1) & 15] = next.copy();
       ahb_run(ops);
       symbol = board.symbols.size();
@@ -2101,8 +2135,9 @@ module cli_rsrp_tb;
         if (ops[i].error || ops[i].aborted || ops[i].waits != 0)
           fail($sformatf("%s: transfer %0d to %h was not a zero-wait OKAY", what, i, ops[i].addr));
       if (ops[last].aborted || !ops[last].error || ops[last].waits != 1)
-        fail($sformatf("%s: %s with %0d wait states, expected the two-cycle ERROR", what, string'(ops[last].aborted ?
-                       "aborted" : (ops[last].error ? "ERROR" : "OKAY")), ops[last].waits));
+        fail($sformatf("%s: %h to %h answered %s with %0d wait states, expected the two-cycle ERROR", what, wdata,
+                       addr, string'(ops[last].aborted ? "aborted" : (ops[last].error ? "ERROR" : "OKAY")),
+                       ops[last].waits));
 
       // nothing changed, and exactly one copy
       read_expect(ADDR_COMMIT, 32'h1, $sformatf("%s: COMMIT after it", what));
@@ -2120,7 +2155,7 @@ module cli_rsrp_tb;
       wait_quiet();
       check_state(what);
       if (!board.arrival_order.exists(symbol) || board.arrival_order[symbol].size() != 1 ||
-          board.arrival_order[symbol][0] != 1 || board.last_word[1][47:44] != 4'(current_tag))
+          board.arrival_order[symbol][0] != r || board.last_word[r][47:44] != 4'(current_tag))
         fail($sformatf("%s: symbol %0d was not measured with the committed configuration alone", what, symbol));
     end
   endtask
@@ -2128,16 +2163,18 @@ module cli_rsrp_tb;
   // STATUS AND SYMBOLS ACROSS A COMPUTE RESET
   // Each reset point runs twice at the same phases of both clocks. The first pass reads STATUS in every cycle
   // and finds the first read that shows STATUS[3]. The second alternates STATUS and SYMBOLS so that a SYMBOLS
-  // read falls on that cycle, which neither neighbouring STATUS read can place.
+  // read falls on that cycle, which neither neighbouring STATUS read can place. Each point draws the tag and the
+  // symbol count that the reset clears, and the reset length, and both passes use them.
   localparam int RESET_POINTS = 6;
-  localparam int RESET_SYMBOLS = 40;       // measured before each reset
+  localparam int RESET_MAX_SYMBOLS = 60;   // measured before each reset
+  localparam int RESET_MAX_LENGTH = 48;    // clk cycles with rst_n low
 
-  // tag 3 and RESET_SYMBOLS measured symbols
-  task automatic reset_reads_setup(config_set cfg);
+  // tag and symbols measured symbols, from a compute reset
+  task automatic reset_reads_setup(config_set cfg, int tag, int symbols);
     tone_frame frames [$];
-    for (int c = 0; c < 3; c++)
+    for (int c = 0; c < tag; c++)
       commit(cfg, 1'b1, c == 0);
-    for (int s = 0; s < RESET_SYMBOLS; s++)
+    for (int s = 0; s < symbols; s++)
       frames.push_back(make_frame(cfg, cfg.span()));
     send_frames(frames);
     wait_quiet();
@@ -2145,10 +2182,11 @@ module cli_rsrp_tb;
   endtask
 
   // Reads in every hclk cycle from an aligned edge, SYMBOLS where pick is set and STATUS elsewhere, while rst_n
-  // falls delay after that edge and stays low for 32 clk cycles. Gives the read data, when each data phase ended
-  // and when rst_n fell after the aligned edge.
-  task automatic reset_reads_burst(realtime delay, bit pick [RESET_READS], output logic [31:0] data [RESET_READS],
-                                   output realtime ended [RESET_READS], output realtime offset);
+  // falls delay after that edge and stays low for length clk cycles. Gives the read data, when each data phase
+  // ended and when rst_n fell after the aligned edge.
+  task automatic reset_reads_burst(realtime delay, int length, bit pick [RESET_READS],
+                                   output logic [31:0] data [RESET_READS], output realtime ended [RESET_READS],
+                                   output realtime offset);
     bus_request request = new();
     realtime aligned;
     realtime phase;
@@ -2159,12 +2197,13 @@ module cli_rsrp_tb;
     bus_queue.push_back(request);
     #(delay - 0.1);
 
-    // A fall within 0.1 ns of a clk edge moves off it. Both passes of a point move alike.
+    // A fall within 0.1 ns of a clk edge moves off it. Both passes of a point move alike. The length is a whole
+    // number of cycles, so the rise keeps the fall's distance from the edges.
     phase = $realtime - clk_rise_time;
     if (phase < 0.1 || phase > clk_period - 0.1)
       #0.2;
     offset = $realtime - aligned;
-    pulse_rst_n(0.0);
+    pulse_rst_n(real'(length - 32));
     while (!request.done)
       @(posedge hclk);
 
@@ -2188,6 +2227,9 @@ module cli_rsrp_tb;
     int last;
     int known_first;
     int known_last;
+    int tag;
+    int symbols;
+    int length;
     int r = random_range(0, 4);
 
     cfg.r[r] = '{en: 1'b1, start: 0, len: 36, u: random_range(0, 29), v: random_range(0, 1),
@@ -2201,14 +2243,18 @@ module cli_rsrp_tb;
     wait_compute_ready();
     for (int point = 0; point < RESET_POINTS; point++) begin
       delay = (5.0 + (real'(point) + real'($urandom_range(900, 100)) / 1000.0) / real'(RESET_POINTS)) * hclk_period;
+      tag = random_range(1, 15);
+      symbols = random_range(1, RESET_MAX_SYMBOLS);
+      length = random_range(32, RESET_MAX_LENGTH);
+      $display("reset point %0d: tag %0d, %0d symbols, rst_n low for %0d clk cycles", point, tag, symbols, length);
 
       // STATUS in every cycle, then SYMBOLS in the first cycle of STATUS[3] and every second cycle around it
       for (int pass = 0; pass < 2; pass++) begin
-        reset_reads_setup(cfg);
+        reset_reads_setup(cfg, tag, symbols);
         foreach (pick[i])
           pick[i] = pass == 1 && (i % 2) == (known_first % 2);
-        reset_reads_burst(delay, pick, data, ended, offset);
-        reset_view::check(pick, data, ended, rst_fall_time, RESET_SYMBOLS, (pass == 1) ? known_first : -1,
+        reset_reads_burst(delay, length, pick, data, ended, offset);
+        reset_view::check(pick, data, ended, rst_fall_time, tag, symbols, (pass == 1) ? known_first : -1,
                           (pass == 1) ? known_last : -1, $sformatf("reset point %0d, %s", point, string'((pass == 1) ?
                           "alternating" : "STATUS only")), first, last);
         if (pass == 0) begin

@@ -28,6 +28,24 @@ package cli_rsrp_tb_pkg;
     return 12'(12'h400 + 8 * e + (high ? 4 : 0));
   endfunction
 
+  // writable bits of RES_CFG0, RES_CFG1 and RES_CFG2
+  function automatic logic [31:0] res_cfg_mask(int word);
+    case (word)
+      0: return 32'h83FF_03FF;
+      1: return 32'h000F_011F;
+      default: return 32'h0000_03FF;
+    endcase
+  endfunction
+
+  // RES_CFG write data that changes at least one writable bit of value
+  function automatic logic [31:0] changed_word(int word, logic [31:0] value);
+    logic [31:0] data;
+    do
+      data = $urandom;
+    while (((data ^ value) & res_cfg_mask(word)) == 32'd0);
+    return data;
+  endfunction
+
   // ERROR COUNT
   int fail_count = 0;
   string first_failure = "";
@@ -423,14 +441,14 @@ package cli_rsrp_tb_pkg;
   localparam int RESET_READS = 32;
 
   class reset_view;
-    // Reads before the fall give the old values and reads after the release give 0. In between, STATUS[7:4] and
-    // SYMBOLS are old or 0 until STATUS[3] reads 1, and 0 from then on. Gives the first and last reads that show
-    // STATUS[3]. The second pass takes them from the first (known_first and known_last), since a SYMBOLS read can
-    // be the first.
+    // Reads before the fall give the old values (old_tag active, old_symbols) and reads after the release give 0.
+    // In between, STATUS[7:4] and SYMBOLS are old or 0 until STATUS[3] reads 1, and 0 from then on. Gives the
+    // first and last reads that show STATUS[3]. The second pass takes them from the first (known_first and
+    // known_last), since a SYMBOLS read can be the first.
     static function void check(bit pick [RESET_READS], logic [31:0] data [RESET_READS],
-                               realtime ended [RESET_READS], realtime fall, int old_symbols, int known_first,
-                               int known_last, string what, output int first, output int last);
-      logic [31:0] old_status = {24'd0, 4'd3, 4'b0010};
+                               realtime ended [RESET_READS], realtime fall, int old_tag, int old_symbols,
+                               int known_first, int known_last, string what, output int first, output int last);
+      logic [31:0] old_status = {24'd0, 4'(old_tag), 4'b0010};
       string read;
       bit in_reset;
 
@@ -457,7 +475,7 @@ package cli_rsrp_tb_pkg;
             fail($sformatf("%s, expected only [7:4], [3] and [1] in use", read));
           if (ended[i] < fall && data[i] !== old_status)
             fail($sformatf("%s, expected %h before the reset", read, old_status));
-          else if (i < first && !(data[i][7:4] inside {4'd0, 4'd3}))
+          else if (i < first && !(data[i][7:4] inside {4'd0, 4'(old_tag)}))
             fail($sformatf("%s, tag neither old nor 0", read));
           else if (in_reset && data[i][7:4] !== 4'd0)
             fail($sformatf("%s, [7:4] must read 0 while bit 3 is 1", read));
