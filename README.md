@@ -116,6 +116,10 @@ Closed:
   each pass on it and together cover all 258 windows that hold part of the L; the target ran end to end in the
   working build at that GDS. The 41 seeds of releases 1.2 and 1.3 left three windows on the new layout, and three
   seeds found by probing more draws cover them (run `drc_coverage`).
+- The bench's checks of release 1.4's two mends, and its check that a refused COMMIT starts no second copy, each
+  fail on a patched copy of the RTL (`make check-bench-bad`, in CI). The pipelined COMMIT test writes RES_CFG0,
+  1 and 2 of random resources in the data phase of a COMMIT write, and the STATUS and SYMBOLS test draws the
+  old tag, the old symbol count and the reset length at each point (run `bench_cases`).
 - Release 1.3 (ERRORS[5] and ID 0x02 made in metal from 24 spares of release 1.2) and its DRC draws, at commit
   b68bf51 (design review E1 to E4, runs `eco_change`, `release_1_3`, `drc_coverage`).
 - The second mutant draw's seven survivors are each proved to change nothing at the ports: four by `pdr`, three
@@ -169,9 +173,9 @@ Open:
   to `clk` phase, and to place the last offered cycle it withdraws an offered tone before it transfers, which
   the interface says a source does not do. It also requires ERRORS[5] to survive a clear exactly as ERRORS[0]
   does, which is stricter than the interface's window for a flag raised near its clear.
-- The pipelined COMMIT test covers RES_CFG0 of resource 1 and COMMIT as the second write, not RES_CFG1 or 2 or
-  other resources, and its check of a single copy has not been seen to fail on a bad input. The STATUS and
-  SYMBOLS test runs six reset points a seed, each at the minimum length, with one old tag and count.
+- The pipelined COMMIT test enables one resource a variant, and its control with an IDLE cycle between the two
+  writes expects the same ERROR as the variants without it (a commit is then still outstanding), so it contrasts
+  nothing. The STATUS and SYMBOLS test runs six reset points a seed, with reset lengths of whole `clk` cycles.
 
 There is one level, a flat macro, so flat timing across a hierarchy does not apply.
 
@@ -202,7 +206,8 @@ DEF, the floorplan and scan check, and the committed spare list against the buil
 no net stops the grid stage, an unconstrained endpoint fails the early run, and an illegal macro fails the
 floorplan check. Then come the equivalence proof of the placed netlist against the RTL, the scan shift
 simulation and the four-state reset check. Each of the project's own checks also runs on a bad input, where it
-must fail. It takes about 15 minutes on 8 threads.
+must fail. `make check-bench-bad`, which CI runs first, runs bench tests on patched copies of the RTL from
+`tests/bench/`, where named bench checks must fail. It takes about 15 minutes on 8 threads.
 
     make signoff
 
