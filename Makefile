@@ -281,11 +281,12 @@ check-log-bad:
 
 # BENCH ON BAD RTL
 # Bench tests that must fail on a copy of the RTL with a patch from tests/bench, each with the named checks among
-# its errors: release 1.3's commit decision and status read, and a COMMIT write answered with ERROR that still
-# starts a second copy, which the single-copy check must see. A patch that changes only a comment must fail the
-# case, since the bench passes it.
-# $(call bench_case,NAME,TEST): the bench's TEST on the RTL patched by tests/bench/NAME.diff; the expected
-# error patterns follow as --expect options.
+# its errors: release 1.3's commit decision and status read, a COMMIT write answered with ERROR that still
+# starts a second copy, which the single-copy check must see, and a bench that withdraws a held tone, which its
+# own check of the tone source's holding rule must see. A patch that changes only a comment must fail the case,
+# since the bench passes it.
+# $(call bench_case,NAME,TEST): the bench's TEST on the RTL and bench patched by tests/bench/NAME.diff.
+# The expected error patterns follow as --expect options.
 bench_case = python3 scripts/bench_case.py --patch tests/bench/$(1).diff --test $(2) --seed 8 \
     --out-dir $(CHECKS)/bench_cases/$(1)
 
@@ -299,6 +300,8 @@ check-bench-bad:
 	$(call bench_case,status_unmasked,reset_reads) \
 	    --expect 'STATUS read [0-9]+ .first cycle of STATUS.3.* must read 0' \
 	    --expect 'SYMBOLS read [0-9]+ .first cycle of STATUS.3.* must read 0'
+	$(call bench_case,tone_withdrawn,held) \
+	    --expect '^tone withdrawn or changed before it transferred'
 	! $(call bench_case,comment_only,commit_pipeline) --expect . > $(CHECKS)/bench_cases/comment_only.txt
 	grep '^bench case comment_only: FAIL (the bench passed the bad input' $(CHECKS)/bench_cases/comment_only.txt
 

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import re
+import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -11,11 +13,24 @@ BENCH_FILES = [REPO / "model/cli_rsrp_model_pkg.sv", REPO / "tb/cli_rsrp_tb_pkg.
 ERROR_LINE = re.compile(r"^\s*[0-9.]+\s+ERROR (.*)$")
 
 
+# The RTL, the bench and the model are copied, so a patch may change any of them.
+def patched_copy(out_dir, patch):
+    copy = out_dir / "patched"
+    shutil.rmtree(copy, ignore_errors=True)
+    for folder in ("rtl", "tb", "model"):
+        shutil.copytree(REPO / folder, copy / folder)
+    result = subprocess.run(["patch", "--batch", "--forward", "-p1", "-d", str(copy), "-i", str(Path(patch).resolve())],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"patch {patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser(
-        description="One test of the bench on a copy of the RTL with a patch applied. It passes only if the bench's "
-                    "verdict is BENCH FAIL and each expected pattern matches one of its error lines.")
-    parser.add_argument("--patch", required=True, help="patch of rtl/, applied to a copy")
+        description="One test of the bench on a copy of the RTL and bench with a patch applied. It passes only if "
+                    "the bench's verdict is BENCH FAIL and each expected pattern matches one of its error lines.")
+    parser.add_argument("--patch", required=True, help="patch of rtl/, tb/ or model/, applied to a copy")
     parser.add_argument("--test", required=True, help="the bench's +test= name")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--expect", required=True, action="append",
@@ -30,10 +45,14 @@ def main():
     out_dir.mkdir(parents=True, exist_ok=True)
     try:
         template = simulator_command("SIM", arguments.sim)
-        files = design_files(out_dir, arguments.patch)
-        # the short-reset bench in that list is replaced by the block's bench
-        files = [path for path in files if Path(path).name != "short_reset_tb.sv"]
-        files = [path for path in files if Path(path) not in BENCH_FILES] + BENCH_FILES
+        copy = patched_copy(out_dir, arguments.patch)
+        files = []
+        for path in design_files(out_dir, None):
+            path = Path(path)
+            if path.name == "short_reset_tb.sv" or path in BENCH_FILES:
+                continue
+            files.append(copy / path.relative_to(REPO) if path.parent == REPO / "rtl" else path)
+        files += [copy / path.relative_to(REPO) for path in BENCH_FILES]
         file_list = out_dir / "files.f"
         file_list.write_text("".join(f"{path}\n" for path in files))
         template = f"{template} +test={arguments.test} +seed={arguments.seed}"

@@ -87,7 +87,9 @@ module cli_rsrp_tb;
   bit stream_abort = 1'b0;
   bit stream_busy = 1'b0;
   bit reset_busy = 1'b0;
-  int sink_mode = 0;             // 0 ready, 1 random, 2 long stalls, 3 held low
+  int sink_mode = 0;             // 0 ready, 1 random, 2 long stalls, 3 held low, 4 held low but for a window
+  longint sink_open_edge = -1;   // mode 4: rpt_ready from this clk edge until tone_ready is 1
+  longint sink_close_edge = -1;  // mode 4: the clk edge at which tone_ready was 1
   int measured_total = 0;
 
   // observations that prove a run reached its case
@@ -158,6 +160,9 @@ module cli_rsrp_tb;
   bit report_held = 1'b0;
   bit ready_since_reset = 1'b0;  // tone_ready has risen since rst_n
   int held_cycles = 0;
+  longint held_edge = 0;         // clk edge of the latest held cycle
+  longint taken_edge = 0;        // clk edge of the latest tone transfer
+  longint report_edge = 0;       // clk edge of the latest report transfer
   int reset_offer_cycles = 0;    // a first tone offered during rst_n
   int release_offer_cycles = 0;  // and after it, before tone_ready rises
 
@@ -179,15 +184,19 @@ module cli_rsrp_tb;
         board.model.ingress_cycle(tone_valid === 1'b1, tone_first === 1'b1, tone_ready === 1'b1, open_symbol != null,
                                   !ready_since_reset);
         if (tone_valid === 1'b1 && tone_first === 1'b1 && tone_ready === 1'b0 && open_symbol == null) begin
-          if (ready_since_reset)
+          if (ready_since_reset) begin
             held_cycles++;
+            held_edge = clk_cycles + 1;
+          end
           else
             release_offer_cycles++;
         end
         if (tone_ready === 1'b1)
           ready_since_reset = 1'b1;
-        if (tone_valid && tone_ready)
+        if (tone_valid && tone_ready) begin
           ingest(tone_data, tone_first, tone_last);
+          taken_edge = clk_cycles + 1;
+        end
         if (tone_valid && !tone_ready)
           tone_stall_cycles++;
 
@@ -202,6 +211,7 @@ module cli_rsrp_tb;
 
         if (rpt_valid && rpt_ready) begin
           board.on_report(rpt_data, real'(clk_cycles));
+          report_edge = clk_cycles + 1;
           report_burst++;
           report_wait = 0;
           if (report_burst > report_burst_max)
@@ -258,6 +268,13 @@ module cli_rsrp_tb;
         else begin
           run_left = random_range(20, 400);
         end
+      end
+      4: begin
+        if (sink_open_edge >= 0 && clk_cycles + 1 >= sink_open_edge && tone_ready === 1'b1) begin
+          sink_open_edge = -1;
+          sink_close_edge = clk_cycles + 1;
+        end
+        rpt_ready <= #(SKEW) sink_open_edge >= 0 && clk_cycles + 1 >= sink_open_edge;
       end
       default: rpt_ready <= #(SKEW) 1'b0;
     endcase
@@ -522,9 +539,11 @@ module cli_rsrp_tb;
       tone_offered = 1'b0;
       void'(tone_queue.pop_front());
     end
+    // A compute reset drops the beats not yet offered. The one on the port stays there until it transfers
+    // after the release, because a source must not withdraw an offered tone.
     if (stream_abort) begin
-      tone_queue.delete();
-      tone_offered = 1'b0;
+      while (tone_queue.size() > int'(tone_offered))
+        void'(tone_queue.pop_back());
       tone_gap_left = 0;
     end
     if (!tone_offered) begin
@@ -548,15 +567,33 @@ module cli_rsrp_tb;
     stream_busy = tone_queue.size() > 0;
   end
 
-  task automatic send_beats(ref beat_t beats [$], input int gap_percent = 0, input int max_gap = 4);
+  function automatic void queue_beats(ref beat_t beats [$], input int gap_percent = 0, input int max_gap = 4);
     tone_gap_percent = gap_percent;
     tone_max_gap = max_gap;
     foreach (beats[i])
       tone_queue.push_back(beats[i]);
     stream_busy = 1'b1;
+  endfunction
+
+  task automatic send_beats(ref beat_t beats [$], input int gap_percent = 0, input int max_gap = 4);
+    queue_beats(beats, gap_percent, max_gap);
     while (stream_busy)
       @(posedge clk);
   endtask
+
+  // HOLDING RULE
+  // The tone port as sampled at each clk edge, so that every way the bench drives it is checked, rst_n included.
+  bit tone_waiting = 1'b0;
+  logic [33:0] waiting_tone;
+
+  always @(posedge clk) begin
+    if (tone_waiting && (tone_valid !== 1'b1 || {tone_first, tone_last, tone_data} !== waiting_tone))
+      fail($sformatf("tone withdrawn or changed before it transferred: valid %b first %b last %b data %h, %s",
+                     tone_valid, tone_first, tone_last, tone_data, $sformatf("offered first %b last %b data %h",
+                     waiting_tone[33], waiting_tone[32], waiting_tone[31:0])));
+    tone_waiting = tone_valid === 1'b1 && tone_ready !== 1'b1;
+    waiting_tone = {tone_first, tone_last, tone_data};
+  end
 
   function automatic tone_frame make_frame(config_set cfg, int count, int low_db = -30, int high_db = -8,
                                            real noise = 40.0);
@@ -1765,6 +1802,12 @@ module cli_rsrp_tb;
   localparam int ALIGNED_LAST = 15;
   realtime clk_rise_time = 0.0;
   int phase_reference = -1;      // ps from the last clk rise to 0.1 ns after the aligned hclk edge
+  longint aligned_edge = -1;     // clk edges before the latest aligned hclk edge
+  longint aligned_period = 0;    // clk cycles from one aligned hclk edge to the next
+  longint release_delay = -1;    // clk edges from opening the report sink to the last held cycle
+  longint symbol_cycles = 0;     // engine time for one symbol of the held-flag configuration
+  longint stalled_from = 0;      // clk edge by which the symbol in the engine waits on the full report queue
+  longint sink_opened = -1;      // clk edge at which the report sink last opened
 
   always @(posedge clk)
     clk_rise_time = $realtime;
@@ -1787,7 +1830,21 @@ module cli_rsrp_tb;
         break;
       end
     end
+    aligned_edge = clk_cycles;
   endtask
+
+  // the first clk edge at which the report sink may open
+  function automatic longint earliest_open();
+    return (stalled_from > clk_cycles + 4) ? stalled_from : clk_cycles + 4;
+  endfunction
+
+  // the next aligned hclk edge that leaves time to open the sink for a last held cycle last_edge clk edges after it
+  function automatic longint next_aligned_edge(int last_edge);
+    longint next = aligned_edge;
+    while (next < clk_cycles + 3 || next + last_edge - release_delay < earliest_open())
+      next += aligned_period;
+    return next;
+  endfunction
 
   // takes effect at the next clk edge
   task automatic drive_tone(bit valid, bit first);
@@ -1797,17 +1854,62 @@ module cli_rsrp_tb;
     tone_data <= #(SKEW) 32'h0100_0100;
   endtask
 
-  // An ERRORS write of mask from an aligned edge while the port offers a tone up to the last_edge-th clk edge
-  // after it. Gives the ERRORS read that follows.
-  task automatic aligned_clear(bit first, int last_edge, bit [5:0] mask, output logic [31:0] after);
+  // RELEASE OF A HELD TONE
+  // A tone held off by two full residual sets may only leave the port by transferring. With rpt_ready low the
+  // engine stops before the last resource of its symbol, once the report queue is full. The report sink then opens
+  // at a chosen clk edge, the engine finishes the symbol and frees its set, and the tone transfers. For one
+  // configuration and one symbol that takes the same number of cycles every time, so the first release measures
+  // the delay and every later one must repeat it. The sink opens only after the engine has had the time of a whole
+  // symbol to reach its stop, because a release before the stop takes longer.
+  task automatic open_sink(longint open_at);
+    if (tone_valid !== 1'b1 || tone_ready !== 1'b0)
+      fail("no tone waiting at the port as the report sink opens");
+    if (open_at < stalled_from)
+      fail($sformatf("report sink opened at clk edge %0d, before the engine stops at %0d", open_at, stalled_from));
+    sink_opened = open_at;
+    sink_open_edge = open_at;
+  endtask
+
+  // waits for the transfer that closes the sink and gives the last clk edge at which the tone waited
+  task automatic wait_release(string what, output longint last_wait);
+    wait (sink_open_edge < 0);
+    last_wait = sink_close_edge - 1;
+    stalled_from = sink_close_edge + symbol_cycles;
+    if (release_delay < 0) begin
+      release_delay = last_wait - sink_opened;
+      $display("last held cycle %0d clk edges after the report sink opens", release_delay);
+    end
+    else if (last_wait - sink_opened != release_delay) begin
+      fail($sformatf("%s: last held cycle %0d clk edges after the report sink opened, %0d before", what,
+                     last_wait - sink_opened, release_delay));
+    end
+  endtask
+
+  function automatic int flag_seen(bus_request request, int flag);
+    int seen = -1;
+    foreach (request.ops[i]) begin
+      if (request.ops[i].error || request.ops[i].aborted)
+        fail("aligned ERRORS read did not complete with OKAY");
+      if (seen < 0 && request.ops[i].rdata[flag])
+        seen = i;
+      else if (seen >= 0 && !request.ops[i].rdata[flag])
+        fail($sformatf("ERRORS[%0d] fell again in read %0d of an aligned burst", flag, i));
+    end
+    return seen;
+  endfunction
+
+  // An ERRORS write of mask from an aligned edge while the port offers tones that are not first ones up to the
+  // last_edge-th clk edge after it. With no configuration active each one transfers. Gives the ERRORS read that
+  // follows.
+  task automatic aligned_clear(int last_edge, bit [5:0] mask, output logic [31:0] after);
     bus_request request = new();
     wait_aligned_edge();
     request.ops.push_back(make_op(1'b1, ADDR_ERRORS, {26'd0, mask}));
     bus_queue.push_back(request);
-    drive_tone(1'b1, first);
+    drive_tone(1'b1, 1'b0);
     repeat (last_edge)
       @(posedge clk);
-    drive_tone(1'b0, first);
+    drive_tone(1'b0, 1'b0);
     while (!request.done)
       @(posedge hclk);
     if (request.ops[0].error || request.ops[0].aborted)
@@ -1817,9 +1919,9 @@ module cli_rsrp_tb;
     reg_read(ADDR_ERRORS, after);
   endtask
 
-  // Back-to-back ERRORS reads from an aligned edge while the port offers a tone from the first_edge-th clk edge
-  // after it. Gives the index of the first read that shows the flag.
-  task automatic aligned_set(bit first, int first_edge, int flag, output int seen);
+  // Back-to-back ERRORS reads from an aligned edge while the port offers tones that are not first ones from the
+  // first_edge-th clk edge after it. Gives the index of the first read that shows the flag.
+  task automatic aligned_set(int first_edge, int flag, output int seen);
     bus_request request = new();
     wait_aligned_edge();
     for (int i = 0; i < 16; i++)
@@ -1827,20 +1929,84 @@ module cli_rsrp_tb;
     bus_queue.push_back(request);
     repeat (first_edge - 1)
       @(posedge clk);
-    drive_tone(1'b1, first);
+    drive_tone(1'b1, 1'b0);
     while (!request.done)
       @(posedge hclk);
     @(posedge clk);
-    drive_tone(1'b0, first);
-    seen = -1;
-    foreach (request.ops[i]) begin
-      if (request.ops[i].error || request.ops[i].aborted)
-        fail("aligned ERRORS read did not complete with OKAY");
-      if (seen < 0 && request.ops[i].rdata[flag])
-        seen = i;
-      else if (seen >= 0 && !request.ops[i].rdata[flag])
-        fail($sformatf("ERRORS[%0d] fell again in read %0d of an aligned burst", flag, i));
-    end
+    drive_tone(1'b0, 1'b0);
+    seen = flag_seen(request, flag);
+    repeat (16)
+      @(posedge clk);
+  endtask
+
+  // The aligned clear against the held flag. The first tone of a 36-tone symbol waits at the port from before the
+  // aligned edge, and the sink opens so that its last held cycle is the last_edge-th clk edge after that edge.
+  task automatic held_clear(tone_frame frame, int last_edge, bit [5:0] mask, output logic [31:0] after);
+    bus_request request = new();
+    beat_t beats [$];
+    longint target;
+    longint last_wait;
+
+    frame_beats(frame, beats);
+    queue_beats(beats);
+    repeat (2)
+      @(posedge clk);
+    target = next_aligned_edge(last_edge);
+    open_sink(target + last_edge - release_delay);
+    while (clk_cycles < target - 2)
+      @(posedge clk);
+    wait_aligned_edge();
+    if (aligned_edge != target)
+      fail($sformatf("aligned hclk edge after clk edge %0d, expected after %0d", aligned_edge, target));
+    request.ops.push_back(make_op(1'b1, ADDR_ERRORS, {26'd0, mask}));
+    bus_queue.push_back(request);
+
+    wait_release($sformatf("aligned clear %0d", last_edge), last_wait);
+    if (last_wait != aligned_edge + last_edge || held_edge != last_wait)
+      fail($sformatf("aligned clear %0d: last held cycle at clk edge %0d after the aligned edge", last_edge,
+                     held_edge - aligned_edge));
+    while (!request.done)
+      @(posedge hclk);
+    if (request.ops[0].error || request.ops[0].aborted)
+      fail("aligned ERRORS write did not complete with OKAY");
+    while (stream_busy)
+      @(posedge clk);
+    repeat (16)
+      @(posedge clk);
+    reg_read(ADDR_ERRORS, after);
+  endtask
+
+  // The aligned reads against the held flag. The first tone of a 36-tone symbol is offered from the first_edge-th
+  // clk edge after the aligned edge and held off until the reads are done.
+  task automatic held_set(tone_frame frame, int first_edge, output int seen);
+    bus_request request = new();
+    beat_t beats [$];
+    int count = held_cycles;
+    longint last_wait;
+
+    frame_beats(frame, beats);
+    for (int i = 0; i < 16; i++)
+      request.ops.push_back(make_op(1'b0, ADDR_ERRORS));
+    wait_aligned_edge();
+    bus_queue.push_back(request);
+
+    // The stream process offers a queued beat at the clk edge after it is queued, so it is queued half a cycle
+    // before edge first_edge - 1
+    repeat (first_edge - 2)
+      @(posedge clk);
+    #(clk_period / 2.0);
+    queue_beats(beats);
+    while (!request.done)
+      @(posedge hclk);
+    if (held_edge - (held_cycles - count) + 1 != aligned_edge + first_edge)
+      fail($sformatf("aligned reads: first held cycle at clk edge %0d after the aligned edge",
+                     held_edge - (held_cycles - count) + 1 - aligned_edge));
+    seen = flag_seen(request, ERR_HELD);
+
+    open_sink(earliest_open());
+    wait_release("aligned reads", last_wait);
+    while (stream_busy)
+      @(posedge clk);
     repeat (16)
       @(posedge clk);
   endtask
@@ -1877,29 +2043,40 @@ module cli_rsrp_tb;
     int seen [2];
     int count [2];
     realtime burst [2];
+    longint last_tone;
+    longint previous;
+    longint last_wait;
 
-    // five resources on 36 tones: with rpt_ready low the first symbol fills the report queue and its set stays
-    // in use, and the second symbol takes the other set
+    // Five resources on 36 tones: with rpt_ready low the first symbol fills the report queue and its set stays
+    // in use, and the second symbol takes the other set. Every full symbol of the test carries the same tones,
+    // so the engine takes the same time for each.
     for (int r = 0; r < 5; r++)
       cfg.r[r] = '{en: 1'b1, start: 0, len: 36, u: random_range(0, 29), v: random_range(0, 1),
                    ncs: random_range(0, 11), offset: random_range(0, 1023)};
     commit(cfg);
     wait_quiet();
     clear_errors(all);
-    sink_mode = 3;
     frame = make_frame(cfg, 36, -40, -20);
+
+    // engine time for one symbol, from its last tone to its last report with the sink always ready
+    sink_mode = 0;
     frame_beats(frame, beats);
     send_beats(beats);
+    last_tone = taken_edge;
+    wait_quiet();
+    symbol_cycles = report_edge - last_tone;
+    $display("one symbol takes the engine %0d clk cycles", symbol_cycles);
+
+    sink_open_edge = -1;
+    sink_mode = 4;
+    send_beats(beats);
+    stalled_from = taken_edge + symbol_cycles;
     beats.delete();
 
     // a first tone inside a symbol, with both sets in use, is taken and sets only the framing flag
-    frame = make_frame(cfg, 36, -40, -20);
     frame_beats(frame, beats);
     part = beats[0:9];
     send_beats(part);
-    beats.delete();
-    frame = make_frame(cfg, 36, -40, -20);
-    frame_beats(frame, beats);
     send_beats(beats);
     settle_errors("after a first tone inside a symbol");
     if (!board.expected_errors()[ERR_FRAMING] || board.expected_errors()[ERR_HELD])
@@ -1910,7 +2087,7 @@ module cli_rsrp_tb;
     if (tone_ready !== 1'b0)
       fail("tone_ready did not fall with both residual sets in use");
 
-    // nothing offered with tone_first high, then a tone that is not a first one
+    // nothing offered with tone_first high, then a tone that is not a first one, held off until a set is free
     direct_tones = 1'b1;
     @(posedge clk);
     drive_tone(1'b0, 1'b1);
@@ -1921,13 +2098,23 @@ module cli_rsrp_tb;
     tone_valid <= #(SKEW) 1'b1;
     repeat (20)
       @(posedge clk);
+    settle_errors("with a tone held off that is not a first one");
+    open_sink(earliest_open());
+    wait_release("tone that is not a first one", last_wait);
     drive_tone(1'b0, 1'b0);
-    settle_errors("after tones held off that are not first ones");
+    direct_tones = 1'b0;
+    settle_errors("after the tone that is not a first one transferred");
+
+    // a symbol into the free set, so both sets are in use again
+    send_beats(beats);
+    repeat (4)
+      @(posedge clk);
+    if (tone_ready !== 1'b0)
+      fail("tone_ready did not fall again with both residual sets in use");
 
     // a first tone held off sets the flag, and a clear while it waits leaves it set
     count[0] = held_cycles;
-    @(posedge clk);
-    drive_tone(1'b1, 1'b1);
+    queue_beats(beats);
     settle_errors("with a first tone held off");
     if (held_cycles == count[0] || !board.expected_errors()[ERR_HELD])
       fail("no first tone was held off");
@@ -1936,11 +2123,15 @@ module cli_rsrp_tb;
     settle_errors("after a clear while a first tone was held off");
     if (!board.expected_errors()[ERR_HELD])
       fail("ERRORS[5] not predicted set after a clear while a first tone was held off");
-    @(posedge clk);
-    drive_tone(1'b0, 1'b1);
+    open_sink(earliest_open());
+    wait_release("first tone held off", last_wait);
+    if (held_edge != last_wait)
+      fail("the last held cycle was not the one before the transfer");
+    while (stream_busy)
+      @(posedge clk);
 
     // write one to clear, bit by bit
-    settle_errors("after the held first tone was withdrawn");
+    settle_errors("after the held first tone transferred");
     clear_errors(6'b000001);
     clear_errors(6'b010000);
     clear_errors(6'b011110);
@@ -1948,24 +2139,33 @@ module cli_rsrp_tb;
     clear_errors(all);
 
     // aligned clears and sets against the held flag
+    wait_aligned_edge();
+    previous = aligned_edge;
+    wait_aligned_edge();
+    aligned_period = aligned_edge - previous;
+    $display("aligned hclk edges every %0d clk cycles", aligned_period);
     for (int k = ALIGNED_FIRST; k <= ALIGNED_LAST; k++) begin
-      aligned_clear(1'b1, k, all, data);
+      held_clear(frame, k, all, data);
       survived[1][k] = data[ERR_HELD];
       clear_errors(all);
     end
-    aligned_set(1'b1, 8, ERR_HELD, seen[1]);
+    held_set(frame, 8, seen[1]);
     clear_errors(all);
     if (tone_ready !== 1'b0)
-      fail("a residual set came free during the aligned experiments");
+      fail("a residual set stayed free after the aligned experiments");
 
-    // kept through hresetn alone, read from the first cycle after it
-    @(posedge clk);
-    drive_tone(1'b1, 1'b1);
+    // Kept through hresetn alone, read from the first cycle after it. The first tone transfers before the reset,
+    // so that it cannot raise the flag again.
+    count[0] = held_cycles;
+    queue_beats(beats);
     repeat (8)
       @(posedge clk);
-    drive_tone(1'b0, 1'b1);
+    open_sink(earliest_open());
+    wait_release("first tone before hresetn", last_wait);
+    while (stream_busy)
+      @(posedge clk);
     settle_errors("before hresetn");
-    if (!board.expected_errors()[ERR_HELD])
+    if (held_cycles == count[0] || !board.expected_errors()[ERR_HELD])
       fail("ERRORS[5] not set before hresetn");
     ops.delete();
     for (int i = 0; i < 3; i++)
@@ -1976,9 +2176,11 @@ module cli_rsrp_tb;
         fail($sformatf("ERRORS read %0d from the first cycle after hresetn: %h, expected %h", i, ops[i].rdata,
                        {26'd0, board.expected_errors()}));
 
-    // cleared by rst_n alone, with a first tone held off as it falls and offered through it and after it
-    @(posedge clk);
-    drive_tone(1'b1, 1'b1);
+    // Cleared by rst_n alone. A one-tone symbol is held off as it falls and stays offered through it and after
+    // it, until it transfers with no configuration active.
+    beats.delete();
+    beats.push_back('{data: 32'h0100_0100, first: 1'b1, last: 1'b1});
+    queue_beats(beats);
     settle_errors("before rst_n");
     if (!board.expected_errors()[ERR_HELD])
       fail("ERRORS[5] not set before rst_n");
@@ -1998,13 +2200,9 @@ module cli_rsrp_tb;
         ahb_run(ops);
         burst[1] = $realtime;
       end
-      begin
-        do
-          @(posedge clk);
-        while (!(rst_n === 1'b1 && tone_valid === 1'b1 && tone_ready === 1'b1));
-        drive_tone(1'b0, 1'b1);
-      end
     join
+    while (stream_busy)
+      @(posedge clk);
     foreach (ops[i]) begin
       if (ops[i].error || ops[i].aborted || ops[i].waits != 0)
         fail($sformatf("ERRORS read %0d around rst_n was not a zero-wait OKAY", i));
@@ -2021,12 +2219,13 @@ module cli_rsrp_tb;
     settle_errors("after rst_n");
 
     // the same aligned experiments against the framing flag, with no configuration active
+    direct_tones = 1'b1;
     for (int k = ALIGNED_FIRST; k <= ALIGNED_LAST; k++) begin
-      aligned_clear(1'b0, k, all, data);
+      aligned_clear(k, all, data);
       survived[0][k] = data[ERR_FRAMING];
       clear_errors(all);
     end
-    aligned_set(1'b0, 8, ERR_FRAMING, seen[0]);
+    aligned_set(8, ERR_FRAMING, seen[0]);
     direct_tones = 1'b0;
     clear_errors(all);
 
@@ -2347,6 +2546,7 @@ module cli_rsrp_tb;
       "order": test_order();
       "profile": test_profile();
       "estimate_peak": test_estimate_peak();
+      "held": test_held();
       "commit_pipeline": test_commit_pipeline();
       "reset_reads": test_reset_reads();
       default: fail($sformatf("unknown test %s", test_name));
