@@ -575,6 +575,9 @@ STRENGTHENED_SECONDS := 400
 STRENGTHENED_BAD_INPUTS := reciprocal_load:reciprocal_first_skip below_kept_load:below_kept_start \
     report_below_load:report_below_above
 
+# Four jobs of two linear-algebra threads each: unpinned, every job starts a thread for each core.
+REGEN_BOUND := OPENBLAS_NUM_THREADS=2 OMP_NUM_THREADS=2 python3 tests/formal/regen_bound.py --jobs 4
+
 mutant-proofs:
 	@mkdir -p $(BUILD)/formal
 	@failed=0; for name in $(MUTANT_PROOFS); do \
@@ -590,9 +593,9 @@ mutant-proofs:
 	        $(BUILD)/formal_strengthened; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "the bad input $${pair##*:} did not fail"; failed=1; fi; \
 	done; \
-	python3 tests/formal/regen_bound.py | tee $(BUILD)/formal/regen_bound.txt | tail -n 3; \
+	$(REGEN_BOUND) | tee $(BUILD)/formal/regen_bound.txt | tail -n 3; \
 	grep -q '^PASS' $(BUILD)/formal/regen_bound.txt || failed=1; \
-	python3 tests/formal/regen_bound.py --tone-bits 17 > $(BUILD)/formal/regen_bound_17.txt; \
+	$(REGEN_BOUND) --tone-bits 17 > $(BUILD)/formal/regen_bound_17.txt; \
 	grep '^FAIL' $(BUILD)/formal/regen_bound_17.txt || { echo "the bound held for 17-bit tones"; failed=1; }; \
 	exit $$failed
 
