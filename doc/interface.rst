@@ -451,7 +451,8 @@ Where requests meet
        then, so tones that follow are discarded until a commit is copied.
    * - ``rst_n`` during a symbol or a report
      - No transfer completes from the edge at which ``rst_n`` falls. The open symbol, both sets and the queued
-       reports are dropped.
+       reports are dropped. A tone that the source keeps offering through the reset transfers once ``tone_ready``
+       rises, and sets ERRORS[0] unless it carries ``tone_first``.
    * - ``rst_n`` during a commit, a profile read or an ERRORS write
      - The ``hclk`` side cancels the commit and ends the waiting read or write with ERROR. No configuration is
        active afterwards. A read or write whose answer is seen before the reset completes with OKAY, so the order
