@@ -287,14 +287,15 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - SIGNOFF PASS under the release bars; drc 0 on 62 windows, lvs clean; spare reach 38.5 um
      - 53.03% at first placement, before the spares
-   * - `bench_cases <bench_cases.rst>`_, commit 341cd3c, make check-bench-bad and sign-off bench checks
-     - bench on patched RTL copies, widened pipelined COMMIT and reset-read tests
+   * - `bench_cases <bench_cases.rst>`_, commits 341cd3c and 8631f54, make check-bench-bad and sign-off bench checks
+     - bench on patched RTL and bench copies, widened pipelined COMMIT and reset-read tests, held tones that
+       transfer
      - 
      - 
      - 
      - 
      - 
-     - three bad copies fail the named checks; bench 16/16, coverage 3/3, mutants unchanged
+     - four bad copies fail the named checks; bench 16/16, coverage 3/3, mutants unchanged
    * - `short_reset <short_reset.rst>`_, commit 7ef0bba, make short-reset
      - compute resets of 0 to 34 edges during a measurement, RTL
      - 

@@ -1,5 +1,5 @@
-Bench checks on bad RTL, and two widened tests
-==============================================
+Bench checks on bad RTL, widened tests and held tones
+=====================================================
 
 Release 1.4 added two bench tests, one for writes in the data phase of a COMMIT write and one for STATUS and
 SYMBOLS across a compute reset. Both were seen to fail on release 1.3's RTL, but only by hand, and the first
@@ -82,8 +82,37 @@ Sign-off checks on the widened bench (tb of commit 341cd3c, working build):
      - 27 of 30, 13 of 20 in control
      - the same, with the same survivors (17, 26, 28; 91, 92, 97, 99, 107, 108, 109)
 
+Held tones
+----------
+
+The held-flag test ended a held first tone's held cycles by taking ``tone_valid`` down before the tone had
+transferred, which the tone stream's holding rule forbids, and a compute reset made the bench's stream driver
+drop the tone on the port too. From commit 8631f54 a held tone leaves only by transferring:
+
+- The report sink opens at a chosen ``clk`` edge (``rpt_ready`` from that edge until ``tone_ready`` is 1). The
+  engine finishes the symbol that waits on the full report queue, frees its set, and the tone transfers. One
+  symbol of the test's five-resource, 36-tone configuration takes the engine 1,096 ``clk`` cycles with the sink
+  always ready (1,097 in the sign-off command's simulator, with other random data), and the sink opens no
+  earlier than that after a symbol starts.
+- The delay from opening the sink to the last held cycle is measured at the first release (221 ``clk`` edges)
+  and must repeat at every later one, 16 a run. Aligned ``hclk`` edges recur every 2,500 ``clk`` cycles, also
+  measured. Each aligned clear then checks that the last held cycle is its edge k.
+- A compute reset drops only the beats not yet offered. The offered one transfers after the release.
+- An always block fails the run when the tone port is withdrawn or changes before the tone transfers, in every
+  test. The bench case ``tone_withdrawn`` (one added line that withdraws a held tone) must hit it::
+
+      bench case tone_withdrawn: found: tone withdrawn or changed before it transferred: valid 0 first 0 last 0 data 01000100, offered first 0 last 0 data 01000100
+
+Results are unchanged: clear boundary at edge 9 for both flags, first read showing the flag 3 for both. The
+``held`` test passed at seeds 1 to 16, the ``errors`` run at seeds 1, 2, 3 and 7, and the sign-off bench at 16
+of 16 items. Coverage kept the same figures and uncovered list, and the default mutant draw gave the same
+verdict for every mutant, with the same catching run, as the bench before the change.
+
 Open
 ----
+
+- The release delay and the engine's symbol time are measured, not stated in any document. They repeat for one
+  configuration and one set of tones, and the test depends on the engine stopping at the full report queue.
 
 - The control with an IDLE cycle between the two writes expects the same ERROR as the variants without it,
   since a commit is still outstanding then, so it contrasts nothing. Each variant enables one resource.

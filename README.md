@@ -119,7 +119,9 @@ Closed:
 - The bench's checks of release 1.4's two mends, and its check that a refused COMMIT starts no second copy, each
   fail on a patched copy of the RTL (`make check-bench-bad`, in CI). The pipelined COMMIT test writes RES_CFG0,
   1 and 2 of random resources in the data phase of a COMMIT write, and the STATUS and SYMBOLS test draws the
-  old tag, the old symbol count and the reset length at each point (run `bench_cases`).
+  old tag, the old symbol count and the reset length at each point. The bench's tone source holds every offered
+  tone until it transfers, as the interface asks, and a check in every run fails where it does not (run
+  `bench_cases`).
 - Release 1.3 (ERRORS[5] and ID 0x02 made in metal from 24 spares of release 1.2) and its DRC draws, at commit
   b68bf51 (design review E1 to E4, runs `eco_change`, `release_1_3`, `drc_coverage`).
 - The second mutant draw's seven survivors are each proved to change nothing at the ports: four by `pdr`, three
@@ -170,9 +172,10 @@ Open:
   uses a spare scan flop on the synchronized fabric reset.
 - ID[31:24] reads 0x02 as in release 1.3, so software cannot tell release 1.4 from 1.3 by the ID register.
 - The bench places the cycle of a clear against a flag's set by repeating each bus transfer at the same `hclk`
-  to `clk` phase, and to place the last offered cycle it withdraws an offered tone before it transfers, which
-  the interface says a source does not do. It also requires ERRORS[5] to survive a clear exactly as ERRORS[0]
-  does, which is stricter than the interface's window for a flag raised near its clear.
+  to `clk` phase. It places a held tone's last cycle by opening the report sink a measured 221 `clk` edges
+  ahead, a delay that it requires to repeat but that no document states. It also requires ERRORS[5] to survive
+  a clear exactly as ERRORS[0] does, which is stricter than the interface's window for a flag raised near its
+  clear.
 - The pipelined COMMIT test enables one resource a variant, and its control with an IDLE cycle between the two
   writes expects the same ERROR as the variants without it (a commit is then still outstanding), so it contrasts
   nothing. The STATUS and SYMBOLS test runs six reset points a seed, with reset lengths of whole `clk` cycles.
