@@ -196,7 +196,8 @@ Not done in these runs
   drc-draws`` ran on the working build's GDS, the same file as these runs', not in the clean clones: the 41
   seeds of release 1.3 left three windows of the L, three more seeds cover them, and all 44 pass (run
   ``drc_coverage``, section Release 1.4).
-- ``make mutant-proofs`` was not run on release 1.4's RTL. The second mutant draw was, in the working build at
+- ``make mutant-proofs`` was not run on release 1.4's RTL in these runs (it ran later, section After the
+  release). The second mutant draw was, in the working build at
   commit fe4f171 (``signoff run signoff/cli_rsrp.toml --only mutants --seed 2``, 14 minutes): 27 of 30 over all
   modules and 13 of 20 in control, one short of the bar as before, with the same seven control survivors as in
   run ``mutant_proofs_third`` (91, 92, 97, 99, 107, 108 and 109, at the same lines but one, which moved down a
@@ -205,3 +206,36 @@ Not done in these runs
   in this pass. ``make short-reset`` ran again too (run ``short_reset``).
 - The ID register still reads 0x02, so software cannot tell release 1.4 from 1.3; no change to it was asked for.
 
+After the release
+-----------------
+
+``make mutant-proofs`` ran on release 1.4's RTL (unchanged since commit c8c446f) in the working build at commit
+561c38a, and passed (exit 0) in 78 minutes, on a machine loaded by other runs. Every proof of run
+``mutant_proofs_third`` holds again, each method finds its bad inputs different, and the bound holds for 16-bit
+tones but not for 17-bit ones. The result lines of the log, the last from the 17-bit run's own file:
+
+::
+
+    PROVED queue_pop_guard
+    PROVED tone_length_load
+    PROVED seq_q_load
+    PROVED stage_index_load
+    PROVED datapath_gate_open
+    PROVED macro_read_reset
+    PROVED lane_tone_valid
+    DIFFERS stage_q_select
+    DIFFERS product_first_inverted
+    LEMMAS PROVED reciprocal_load_lemmas
+    PROVED reciprocal_load on reciprocal_load
+    LEMMAS PROVED decided_window
+    PROVED below_kept_load on below_kept_load
+    LEMMAS PROVED decided_window
+    PROVED report_below_load on report_below_load
+    LEMMAS PROVED reciprocal_load_lemmas
+    FAILS in the induction step: reciprocal_load on reciprocal_first_skip
+    LEMMAS PROVED decided_window
+    FAILS in the induction step: below_kept_load on below_kept_start
+    LEMMAS PROVED decided_window
+    FAILS in the induction step: report_below_load on report_below_above
+    PASS the regenerated estimate cannot reach its clamp
+    FAIL the regenerated estimate can reach its clamp
