@@ -106,7 +106,8 @@ drop the tone on the port too. From commit 8631f54 a held tone leaves only by tr
 Results are unchanged: clear boundary at edge 9 for both flags, first read showing the flag 3 for both. The
 ``held`` test passed at seeds 1 to 16, the ``errors`` run at seeds 1, 2, 3 and 7, and the sign-off bench at 16
 of 16 items. Coverage kept the same figures and uncovered list, and the default mutant draw gave the same
-verdict for every mutant, with the same catching run, as the bench before the change.
+verdict for every mutant, with the same catching run, as the bench before the change. The second draw
+(``--seed 2``) again caught 27 of 30 and 13 of 20 in control, with the same survivors.
 
 Open
 ----

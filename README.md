@@ -142,8 +142,8 @@ Open:
   before the next commit holds `ahb_hreadyout` low. At two other offsets a report queued before the pulse still
   leaves. The integration notes ask for a glitch-free `rst_n`; the netlist and the mutants under such a pulse
   were not examined (runs `mutant_proofs_third`, `default_survivors`). On release 1.4's RTL the second draw again
-  catches 13 of 20, with the same seven survivors (91, 92, 97, 99, 107, 108, 109), also with the bench of
-  commit 341cd3c (runs `release_1_4`, `bench_cases`).
+  catches 13 of 20, with the same seven survivors (91, 92, 97, 99, 107, 108, 109), also with the benches of
+  commits 341cd3c and 8631f54 (runs `release_1_4`, `bench_cases`).
 - The bound on the regenerated estimate (survivor 28, numbered 30 in release 1.4's draw) is computed on the
   arithmetic of the specification, not proved on the RTL; the RTL's match to that arithmetic rests on the bench
   (run `default_survivors`).
