@@ -566,10 +566,13 @@ signoff-checks:
 # mutants that the same proofs must find different. The three that pdr left undecided (the reciprocal,
 # below_kept and report_below loads of the second draw) are proved instead with lemmas of the unmutated design,
 # each strengthened proof beside a bad input that it must not pass. The bound on the regenerated estimate must
-# hold for 16-bit tones and fail for 17-bit ones. Not part of CI: the set takes about two hours.
+# hold for 16-bit tones and fail for 17-bit ones. The report word's proof compares rpt_data only while
+# rpt_valid is 1, which the interface allows, and the same mutant compared in every cycle must differ. Not part
+# of CI: the set takes about two hours.
 MUTANT_PROOFS := queue_pop_guard tone_length_load seq_q_load stage_index_load datapath_gate_open macro_read_reset \
-    lane_tone_valid
-MUTANT_BAD_INPUTS := stage_q_select product_first_inverted
+    lane_tone_valid hold_valid_high report_bit7_idle
+MUTANT_BAD_INPUTS := stage_q_select product_first_inverted hold_valid_early report_bit7_valid \
+    report_bit7_idle_unqualified
 STRENGTHENED_PROOFS := reciprocal_load below_kept_load report_below_load
 STRENGTHENED_SECONDS := 400
 STRENGTHENED_BAD_INPUTS := reciprocal_load:reciprocal_first_skip below_kept_load:below_kept_start \

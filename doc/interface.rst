@@ -204,10 +204,11 @@ Report stream
 -------------
 
 A report transfers at a rising ``clk`` edge where ``rpt_valid`` and ``rpt_ready`` are both 1. ``rpt_data`` is
-stable while ``rpt_valid`` is 1 and ``rpt_ready`` is 0. ``rpt_valid`` stays 1 until the report transfers, except
-that ``rst_n`` gates it. Each measured symbol gives one report per enabled resource, in processing order, and a
-receiver matches the reports by the symbol tag and the resource index. Reports queue in a four-entry FIFO. The
-engine reserves a report's entry before it starts the resource, and waits while no entry is free.
+stable while ``rpt_valid`` is 1 and ``rpt_ready`` is 0, and carries no meaning while ``rpt_valid`` is 0.
+``rpt_valid`` stays 1 until the report transfers, except that ``rst_n`` gates it. Each measured symbol gives one
+report per enabled resource, in processing order, and a receiver matches the reports by the symbol tag and the
+resource index. Reports queue in a four-entry FIFO. The engine reserves a report's entry before it starts the
+resource, and waits while no entry is free.
 
 AHB-Lite slave
 --------------

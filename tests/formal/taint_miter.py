@@ -238,12 +238,29 @@ def main(gold_path, gate_path, scope_path, target):
             "connections": {"CLK": [clock], "D": ["0" if source is None else source], "Q": [bit]}}
 
     # WHAT MUST STAY CLEAN
+    # A scope line "qualify PORT VALID" compares PORT only in cycles where the RTL's VALID output is 1, for data
+    # that the interface leaves free while its valid is 0. VALID itself is compared in every cycle.
+    qualified = {}
+    for kind, *words in scope:
+        if kind == "qualify":
+            if len(words) != 2:
+                sys.exit(f"qualify takes a port and its valid output: {' '.join(words)}")
+            qualified[words[0]] = words[1]
+    for port, valid in qualified.items():
+        for name in (port, valid):
+            if gold["ports"].get(name, {}).get("direction") != "output":
+                sys.exit(f"qualify {port} {valid}: {name} is not an output")
+        if len(gold["ports"][valid]["bits"]) != 1:
+            sys.exit(f"qualify {port} {valid}: {valid} is not one bit")
     flags = []
     for name, port in gold["ports"].items():
         if port["direction"] == "output":
             gate_bits = renamed(moved(gate["ports"][name]["bits"]))
-            flags.append(taint(gate_bits))
-            flags.append(builder.differs(port["bits"], gate_bits))
+            port_flags = [taint(gate_bits), builder.differs(port["bits"], gate_bits)]
+            if name in qualified:
+                valid = gold["ports"][qualified[name]]["bits"][0]
+                port_flags = [builder.both(flag, valid) for flag in port_flags]
+            flags += port_flags
     trigger = builder.any_of(flags)
     cells.update(builder.cells)
 
