@@ -570,9 +570,9 @@ signoff-checks:
 # rpt_valid is 1, which the interface allows, and the same mutant compared in every cycle must differ. Not part
 # of CI: the set takes about two hours.
 MUTANT_PROOFS := queue_pop_guard tone_length_load seq_q_load stage_index_load datapath_gate_open macro_read_reset \
-    lane_tone_valid hold_valid_high report_bit7_idle
+    lane_tone_valid hold_valid_high report_bit7_idle lane_gate_test_inverted
 MUTANT_BAD_INPUTS := stage_q_select product_first_inverted hold_valid_early report_bit7_valid \
-    report_bit7_idle_unqualified
+    report_bit7_idle_unqualified lane_gate_shut
 STRENGTHENED_PROOFS := reciprocal_load below_kept_load report_below_load
 STRENGTHENED_SECONDS := 400
 STRENGTHENED_BAD_INPUTS := reciprocal_load:reciprocal_first_skip below_kept_load:below_kept_start \

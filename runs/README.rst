@@ -296,6 +296,14 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 
      - 
      - four bad copies fail the named checks; bench 16/16, coverage 3/3, mutants unchanged
+   * - `second_draw_all <second_draw_all.rst>`_, commit 0f7b7de, tests/formal/prove_mutant.sh
+     - the second mutant draw's three survivors over all modules, RTL of release 1.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17 and 28 proved equal at the ports, 26 proved equal while rpt_valid is 1; every bad input differs
    * - `short_reset <short_reset.rst>`_, commit 7ef0bba, make short-reset
      - compute resets of 0 to 34 edges during a measurement, RTL
      - 

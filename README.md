@@ -127,7 +127,9 @@ Closed:
 - The second mutant draw's seven survivors are each proved to change nothing at the ports: four by `pdr`, three
   by lemmas of the unmutated design and a strengthened induction (`make mutant-proofs`, runs
   `bench_mutants_coverage`, `mutant_proofs_third`; again on release 1.4's RTL, run `release_1_4`, section After
-  the release).
+  the release). Its three survivors over all modules are answered by the same harness: 17 and 28 change nothing
+  at the ports, and 26 changes `rpt_data` only while `rpt_valid` is 0, where the interface gives it no meaning
+  (run `second_draw_all`).
 
 Open:
 
