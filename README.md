@@ -277,7 +277,7 @@ eco-signoff`, `make eco-drc-draws` and the rest) are in the Makefile of commit b
 and makes the change on it.
 
 `make mutant-proofs` proves, one survivor at a time, that the survivors of both mutant draws change nothing at
-the ports (`rpt_data` compared only while `rpt_valid` is 1), with the bound on the regenerated estimate, and
+the ports (for the second draw's survivor 26, `rpt_data` only while `rpt_valid` is 1), with the bound on the regenerated estimate, and
 requires each method to find its bad inputs different. It is not part of CI, takes about two hours, and fails while any of these proofs is undecided.
 
 `make short-reset` holds `rst_n` low over 0 to 34 clk edges at every cycle of a measurement in an RTL simulation,
