@@ -568,7 +568,7 @@ signoff-checks:
 # each strengthened proof beside a bad input that it must not pass. The bound on the regenerated estimate must
 # hold for 16-bit tones and fail for 17-bit ones. The report word's proof compares rpt_data only while
 # rpt_valid is 1, which the interface allows, and the same mutant compared in every cycle must differ. Not part
-# of CI: the set takes about two hours.
+# of CI: the set takes about an hour and a half.
 MUTANT_PROOFS := queue_pop_guard tone_length_load seq_q_load stage_index_load datapath_gate_open macro_read_reset \
     lane_tone_valid hold_valid_high report_bit7_idle lane_gate_test_inverted
 MUTANT_BAD_INPUTS := stage_q_select product_first_inverted hold_valid_early report_bit7_valid \

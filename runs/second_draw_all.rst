@@ -101,5 +101,40 @@ changes only ``rpt_data`` while ``rpt_valid`` is 0.
 Runs
 ----
 
-Each proof and bad input ran alone through ``tests/formal/prove_mutant.sh`` in the working build at commit
-0f7b7de (the RTL of release 1.4), and ``make mutant-proofs`` lists them.
+Each proof and bad input first ran alone through ``tests/formal/prove_mutant.sh`` in the working build at commit
+0f7b7de (the RTL of release 1.4). ``make mutant-proofs`` then ran in full at that commit, whose lists held the
+proofs of survivors 26 and 28 and their bad inputs but not yet those of survivor 17, which commit 458f071 added
+after their own runs above. It passed (exit 0) in 83 minutes on seven cores, the bound's four jobs at two
+threads each. The result lines of its log, the last from the 17-bit run's own file:
+
+::
+
+    PROVED queue_pop_guard
+    PROVED tone_length_load
+    PROVED seq_q_load
+    PROVED stage_index_load
+    PROVED datapath_gate_open
+    PROVED macro_read_reset
+    PROVED lane_tone_valid
+    PROVED hold_valid_high
+    PROVED report_bit7_idle
+    DIFFERS stage_q_select
+    DIFFERS product_first_inverted
+    DIFFERS hold_valid_early
+    DIFFERS report_bit7_valid
+    DIFFERS report_bit7_idle_unqualified
+    LEMMAS PROVED reciprocal_load_lemmas
+    PROVED reciprocal_load on reciprocal_load
+    LEMMAS PROVED decided_window
+    PROVED below_kept_load on below_kept_load
+    LEMMAS PROVED decided_window
+    PROVED report_below_load on report_below_load
+    LEMMAS PROVED reciprocal_load_lemmas
+    FAILS in the induction step: reciprocal_load on reciprocal_first_skip
+    LEMMAS PROVED decided_window
+    FAILS in the induction step: below_kept_load on below_kept_start
+    LEMMAS PROVED decided_window
+    FAILS in the induction step: report_below_load on report_below_above
+    PASS the regenerated estimate cannot reach its clamp
+    FAIL the regenerated estimate can reach its clamp
+

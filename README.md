@@ -276,9 +276,10 @@ list of used spares, and `signoff/cli_rsrp_eco.toml`) is not part of the build. 
 eco-signoff`, `make eco-drc-draws` and the rest) are in the Makefile of commit b68bf51, which rebuilds release 1.2
 and makes the change on it.
 
-`make mutant-proofs` proves, one survivor at a time, that the survivors of both mutant draws change nothing at
-the ports (for the second draw's survivor 26, `rpt_data` only while `rpt_valid` is 1), with the bound on the regenerated estimate, and
-requires each method to find its bad inputs different. It is not part of CI, takes about two hours, and fails while any of these proofs is undecided.
+`make mutant-proofs` proves, one survivor at a time, that the survivors of both mutant draws change nothing at the
+ports (for the second draw's survivor 26, `rpt_data` only while `rpt_valid` is 1), with the bound on the
+regenerated estimate, and requires each method to find its bad inputs different. It is not part of CI, takes about
+an hour and a half on seven cores, and fails while any of these proofs is undecided.
 
 `make short-reset` holds `rst_n` low over 0 to 34 clk edges at every cycle of a measurement in an RTL simulation,
 and compares the ports afterwards with a cleanly reset block. It fails where a reset of the specified 32 edges or
