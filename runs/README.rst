@@ -287,7 +287,7 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 0
      - SIGNOFF PASS under the release bars; drc 0 on 62 windows, lvs clean; spare reach 38.5 um
      - 53.03% at first placement, before the spares
-   * - `bench_cases <bench_cases.rst>`_, commits 341cd3c and 8631f54, make check-bench-bad and sign-off bench checks
+   * - `bench_cases <bench_cases.rst>`_, commits 6935c2c and cb54428, make check-bench-bad and sign-off bench checks
      - bench on patched RTL and bench copies, widened pipelined COMMIT and reset-read tests, held tones that
        transfer
      - 
@@ -296,7 +296,7 @@ extracted parasitics with propagated clocks, and their hold is the worst of SS a
      - 
      - 
      - four bad copies fail the named checks; bench 16/16, coverage 3/3, mutants unchanged
-   * - `second_draw_all <second_draw_all.rst>`_, commit 0f7b7de, tests/formal/prove_mutant.sh
+   * - `second_draw_all <second_draw_all.rst>`_, commit 85ad987, tests/formal/prove_mutant.sh
      - the second mutant draw's three survivors over all modules, RTL of release 1.4
      - 
      - 

@@ -35,7 +35,7 @@ takes about 4 s.
      - a comment
      - none: the case itself must fail, since the bench passes
 
-Output of the target at commit 341cd3c, in the working build::
+Output of the target at commit 6935c2c, in the working build::
 
     bench case commit_busy_late: found: RES_CFG0 write in the data phase of a COMMIT write: 27f58643 to 120 answered OKAY with 0 wait states, expected the two-cycle ERROR
     bench case commit_busy_late: found: pending configuration after a RES_CFG0 write in the data phase of a COMMIT write: read 03f50243 from 120, expected 80480219
@@ -61,7 +61,7 @@ Each changed test passed at seven seeds in the simulator and at ten seeds in Ver
 (pipelined COMMIT) and 150 more (reset reads) in Verilator. Across those runs STATUS[3] first read 1 at read 5 or
 6 and last at read 25 at most, against the 29 that the check allows.
 
-Sign-off checks on the widened bench (tb of commit 341cd3c, working build):
+Sign-off checks on the widened bench (tb of commit 6935c2c, working build):
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ Held tones
 
 The held-flag test ended a held first tone's held cycles by taking ``tone_valid`` down before the tone had
 transferred, which the tone stream's holding rule forbids, and a compute reset made the bench's stream driver
-drop the tone on the port too. From commit 8631f54 a held tone leaves only by transferring:
+drop the tone on the port too. From commit cb54428 a held tone leaves only by transferring:
 
 - The report sink opens at a chosen ``clk`` edge (``rpt_ready`` from that edge until ``tone_ready`` is 1). The
   engine finishes the symbol that waits on the full report queue, frees its set, and the tone transfers. One

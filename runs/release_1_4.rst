@@ -209,12 +209,12 @@ Not done in these runs
 After the release
 -----------------
 
-``make signoff`` ran in the working build at commit 70f57af, with the bench of run ``bench_cases``, in 37 minutes:
+``make signoff`` ran in the working build at commit dd2900c, with the bench of run ``bench_cases``, in 37 minutes:
 SIGNOFF PASS (29 passed, not under the release bars) and every project check passed. The routed DEF and the GDS
 that it rebuilt match ``runs/release_1_4.sha256`` (``make check-release``: both OK).
 
 ``make mutant-proofs`` ran on release 1.4's RTL (unchanged since commit c8c446f) in the working build at commit
-561c38a, and passed (exit 0) in 78 minutes, on a machine loaded by other runs. Every proof of run
+350d627, and passed (exit 0) in 78 minutes, on a machine loaded by other runs. Every proof of run
 ``mutant_proofs_third`` holds again, each method finds its bad inputs different, and the bound holds for 16-bit
 tones but not for 17-bit ones. The result lines of the log, the last from the 17-bit run's own file:
 

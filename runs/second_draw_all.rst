@@ -102,8 +102,8 @@ Runs
 ----
 
 Each proof and bad input first ran alone through ``tests/formal/prove_mutant.sh`` in the working build at commit
-0f7b7de (the RTL of release 1.4). ``make mutant-proofs`` then ran in full at that commit, whose lists held the
-proofs of survivors 26 and 28 and their bad inputs but not yet those of survivor 17, which commit 458f071 added
+85ad987 (the RTL of release 1.4). ``make mutant-proofs`` then ran in full at that commit, whose lists held the
+proofs of survivors 26 and 28 and their bad inputs but not yet those of survivor 17, which commit 20119fd added
 after their own runs above. It passed (exit 0) in 83 minutes on seven cores, the bound's four jobs at two
 threads each. The result lines of its log, the last from the 17-bit run's own file:
 

@@ -109,7 +109,7 @@ Closed:
 - Release 1.4: the two faults of release 1.3 mended in the RTL, each with a bench test that fails on release
   1.3's RTL and passes after, the floorplan check that fails when it stops part way, and the layout built
   again with the pins of release 1.2 (run `release_1_4`).
-- The interface description after release 1.4 (commit f440ff1): the profile counts tell two writes apart only
+- The interface description after release 1.4 (commit 4a27424): the profile counts tell two writes apart only
   if fewer than 255 measured symbols lie between them, STATUS[2] is 0 for one `clk` cycle between two symbols,
   and an ERRORS write waits at most 7 `hclk` cycles. The block and its views are unchanged.
 - DRC on every window of the L of the release 1.4 GDS (SHA-256 `60c0b57f...`): the 44 seeds of `make drc-draws`
@@ -145,7 +145,7 @@ Open:
   leaves. The integration notes ask for a glitch-free `rst_n`; the netlist and the mutants under such a pulse
   were not examined (runs `mutant_proofs_third`, `default_survivors`). On release 1.4's RTL the second draw again
   catches 13 of 20, with the same seven survivors (91, 92, 97, 99, 107, 108, 109), also with the benches of
-  commits 341cd3c and 8631f54 (runs `release_1_4`, `bench_cases`).
+  commits 6935c2c and cb54428 (runs `release_1_4`, `bench_cases`).
 - The bound on the regenerated estimate (survivor 28, numbered 30 in release 1.4's draw) is computed on the
   arithmetic of the specification, not proved on the RTL; the RTL's match to that arithmetic rests on the bench
   (run `default_survivors`).
