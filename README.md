@@ -111,7 +111,9 @@ Closed:
   again with the pins of release 1.2 (run `release_1_4`).
 - The interface description after release 1.4 (commit 4a27424): the profile counts tell two writes apart only
   if fewer than 255 measured symbols lie between them, STATUS[2] is 0 for one `clk` cycle between two symbols,
-  and an ERRORS write waits at most 7 `hclk` cycles. The block and its views are unchanged.
+  and an ERRORS write waits at most 7 `hclk` cycles. It also states what becomes of a tone held through `rst_n`
+  (commit 306e190) and that `rpt_data` carries no meaning while `rpt_valid` is 0 (commit 85ad987). The block and
+  its views are unchanged.
 - DRC on every window of the L of the release 1.4 GDS (SHA-256 `60c0b57f...`): the 44 seeds of `make drc-draws`
   each pass on it and together cover all 258 windows that hold part of the L; the target ran end to end in the
   working build at that GDS. The 41 seeds of releases 1.2 and 1.3 left three windows on the new layout, and three
